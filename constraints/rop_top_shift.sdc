@@ -58,15 +58,22 @@ set_output_delay {*}$top -min 0 $l2_out
 
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$top -max 4000 $apb_in
+# In shift the APB flops take the 5 ns phase 0 clock. The tester's APB timing set keeps the
+# functional share of the period, 4 ns of 10 ns, which is 2 ns of 5 ns.
+set_input_delay {*}$top -max 2000 $apb_in
 set_input_delay {*}$top -min 0 $apb_in
-set_output_delay {*}$top -max 4000 $apb_out
+set_output_delay {*}$top -max 2000 $apb_out
 set_output_delay {*}$top -min 0 $apb_out
 
 # RESETS
-# Both synchronizers are bypassed in scan mode, so the tester drives the resets like scan inputs
+# Both synchronizers are bypassed in scan mode, so the tester drives the resets like scan inputs.
 set_input_delay {*}$top -max 2000 [get_ports {rst_n presetn}]
 set_input_delay {*}$top -min 0 [get_ports {rst_n presetn}]
+# rst_n reaches the reset registers of all five phase groups, so no one tester timing set can
+# time it against every phase. The tester releases rst_n a number of clk cycles before the
+# first shift edge (the test notes give it) and holds it high through shift, so in shift it
+# is a constant. presetn reaches only phase 0 flops and stays timed.
+set_case_analysis 1 [get_ports rst_n]
 
 # SCAN
 # Each group of chains is timed against its own phase clock

@@ -125,9 +125,12 @@ slice 2     ``[55:40]``                    3 ns
 slice 3     ``[71:56]``                    4 ns
 =========== ============================== ==============================
 
-Functional inputs and outputs, ``rst_n`` and ``presetn`` use the top's timing
-set. ``pclk``
-is not used in scan mode and is held low.
+Functional inputs and outputs and ``presetn`` use the top's timing set.
+APB inputs change up to 2 ns and APB outputs are strobed from 2 ns after the
+top's edge, the same share of the period as in functional mode. ``rst_n``
+reaches the reset registers of all five groups, so it has no timing set: it
+changes only while ``clk`` is stopped, like ``scan_en`` (below), and the shift
+constraints hold it high. ``pclk`` is not used in scan mode and is held low.
 
 Entering scan mode
 ~~~~~~~~~~~~~~~~~~
@@ -175,10 +178,12 @@ phase order. The top captures first, so each slice captures what the top's
 capture drove onto their shared paths, while the top captures the slices'
 shifted state. Patterns must be generated with that order.
 
-``rst_n`` and ``presetn`` are free in capture. The reset synchronizers are
-bypassed in scan mode and the phase ring does not depend on either, so patterns
-can exercise the reset logic of both levels. Neither reset affects the chains
-during shift.
+Patterns may set ``rst_n`` and ``presetn`` for a capture: ``presetn`` on the
+top's timing set, ``rst_n`` during the stop of ``clk`` that comes before the
+capture period, in the same steps as a change of ``scan_en``. The reset
+synchronizers are bypassed in scan mode and the phase ring does not depend on
+either, so patterns can exercise the reset logic of both levels. Both resets
+are held high during shift and do not affect the chains.
 
 Leaving scan mode
 ~~~~~~~~~~~~~~~~~
