@@ -10,7 +10,12 @@ read_sdc_strict $::env(SDC)
 # GLOBAL ROUTE
 # Signals on M2 to M6, the slice's limit, the clock on M4 to M6.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+# More of M2 and M3 is held back than the kit's flat 0.25, so that the global router lifts wires
+# to M4 and M5 and leaves the lower layers to pin access. At 0.25 the first detailed routing
+# pass left 22,374 violations, most of them on M2 (end-of-line keep-out and shorts).
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M6 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt \
   -verbose
