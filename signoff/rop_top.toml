@@ -88,7 +88,8 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# In shift the synchronizers are bypassed and the tester drives both resets like scan inputs
+# In shift the synchronizers are bypassed and the tester drives both resets like scan inputs;
+# rst_n changes only while clk is stopped, and the shift SDC holds it high
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
@@ -128,11 +129,13 @@ output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# In shift the APB flops take the 5 ns phase 0 clock; the tester's APB timing set keeps the
+# functional share of the period, 4 ns of 10 ns, which is 2 ns of 5 ns
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
