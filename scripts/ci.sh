@@ -70,7 +70,8 @@ step slice_place make --no-print-directory place-slice THREADS="$threads"
 step slice_early signoff run signoff/rop_slice.toml --early build/rop_slice/5_place.odb --out "$out/slice_early" -j "$threads"
 step slice_floorplan make --no-print-directory check-floorplan CHECK_LEVELS=rop_slice \
   ROP_SLICE_ODB=build/rop_slice/5_place.odb
-step slice_views make --no-print-directory slice-views THREADS="$threads"
+step slice_views make --no-print-directory slice-views THREADS="$threads" \
+  SLICE_VIEWS=build/rop_slice/views_placed SLICE_VIEW_DB=build/rop_slice/5_place.odb SLICE_VIEW_CLOCK=ideal
 step top_synth make --no-print-directory synth-top THREADS="$threads"
 step top_early signoff run signoff/rop_top.toml --early build/rop_top/1_synth.v --out "$out/top_early" -j "$threads"
 

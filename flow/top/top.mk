@@ -7,17 +7,19 @@ TOP_SDC ?= constraints/rop_top_flow.sdc
 TOP_MACROS = fakeram7_256x34 fakeram_256x64
 TOP_COMMON = flow/top/setup.tcl $(OPENROAD_COMMON)
 
-# The slice as a hardened block: its abstract and timing model, from its final database with
-# the clock propagated once it is routed, else from its placed database
-SLICE_VIEWS ?= $(SLICE)/views
-SLICE_FINAL_DB = $(wildcard $(SLICE)/8_final.odb)
-SLICE_VIEW_DB ?= $(if $(SLICE_FINAL_DB),$(SLICE_FINAL_DB),$(SLICE)/5_place.odb)
-SLICE_VIEW_CLOCK ?= $(if $(SLICE_FINAL_DB),propagated,ideal)
+# The slice as a hardened block: its abstract and timing model. The top is built on views
+# written from the slice's global route with its tree propagated, so that it need not wait for
+# the slice's detailed route. Sign-off and flat timing read the final views, written from the
+# routed slice into the slice's own folder.
+SLICE_VIEWS ?= $(BUILD)/views_grt
+SLICE_VIEW_DB ?= $(SLICE)/7_1_global_route.odb
+SLICE_VIEW_CLOCK ?= propagated
+SLICE_FINAL_VIEWS = $(SLICE)/views
 TOP_VIEWS = $(SLICE_VIEWS)/rop_slice.lef $(addprefix $(SLICE_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
 
 TOP_ENV = DESIGN=rop_top BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" SLICE_VIEWS=$(SLICE_VIEWS) SDC=$(TOP_SDC)
 
-.PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views \
+.PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views slice-final-views \
   test-top-checks cts-top groute-top route-top gds-top
 
 top: place-top ir-floorplan
@@ -33,6 +35,9 @@ route-top: $(TOP)/8_route.odb
 gds-top: $(TOP)/8_route.gds
 slice-views:
 	$(MAKE) --no-print-directory -B $(TOP_VIEWS)
+slice-final-views: $(SLICE)/8_final.odb
+	$(MAKE) --no-print-directory -B SLICE_VIEWS=$(SLICE_FINAL_VIEWS) SLICE_VIEW_DB=$< SLICE_VIEW_CLOCK=propagated \
+	  $(SLICE_FINAL_VIEWS)/rop_slice.lef $(addprefix $(SLICE_FINAL_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
 
 # SYNTHESIS
 $(TOP)/1_synth.key: FORCE
