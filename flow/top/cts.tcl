@@ -164,12 +164,63 @@ proc slice_offsets {} {
   }
   return $offsets
 }
+# The buffer is made in the database, since insert_buffer crashes on a net whose only load is
+# the pin (the slice's clk pin after the tree)
 proc delay_pin {pin} {
-  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
-  set net [get_nets -of_objects [get_pins $pin]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins [get_pins $pin] \
-    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  global block
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set count 0
+  while {[$block findInst clk_delay_$count] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] clk_delay_$count]
+  set delayed [odb::dbNet_create $block clk_delay_${count}_net]
+  $delayed setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $delayed
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
   estimate_parasitics -placement
+  return [list $iterm $net $buffer $delayed]
+}
+proc undo_delay {inserted} {
+  lassign $inserted iterm net buffer delayed
+  $iterm disconnect
+  $iterm connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+  estimate_parasitics -placement
+}
+
+# A buffer is a step of about 50 ps at SS, so it stays only where it brings the offset nearer 0
+proc balance {pin index sign} {
+  global tolerance
+  set offsets [slice_offsets]
+  for {set round 0} {$round < 12} {incr round} {
+    if {$index eq "min"} {
+      set before [tcl::mathfunc::min {*}$offsets]
+      set worst [tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]]
+    } else {
+      set before [lindex $offsets $index]
+      set worst [expr {abs($before)}]
+    }
+    if {$sign * $before <= $tolerance} break
+    set inserted [delay_pin $pin]
+    set offsets [slice_offsets]
+    if {$index eq "min"} {
+      set after [tcl::mathfunc::max {*}[lmap o $offsets {expr {abs($o)}}]]
+    } else {
+      set after [expr {abs([lindex $offsets $index])}]
+    }
+    if {$after >= $worst} {
+      undo_delay $inserted
+      break
+    }
+  }
 }
 set phase0_gate [get_full_name [get_cells {u_clock_reset.g_phase\[0\].u_gate.u_icg}]]
 set offsets [slice_offsets]
@@ -177,16 +228,11 @@ utl::info FLW 473 "slice insertion [format %.1f $insertion] ps, offsets before b
 # Views of a slice without its tree have no insertion to match and a clk pin that carries the
 # whole clock net, so the pins are left as the tree builder made them
 if {$view_clock eq "propagated"} {
-  for {set round 0} {$round < 12 && [tcl::mathfunc::min {*}$offsets] < -$tolerance} {incr round} {
-    delay_pin $phase0_gate/CLK
-    set offsets [slice_offsets]
-  }
+  balance $phase0_gate/CLK min -1
   for {set n 0} {$n < 4} {incr n} {
-    for {set round 0} {$round < 12 && [lindex $offsets $n] > $tolerance} {incr round} {
-      delay_pin u_slice$n/clk
-      set offsets [slice_offsets]
-    }
+    balance u_slice$n/clk $n 1
   }
+  set offsets [slice_offsets]
   utl::info FLW 474 "offsets after balancing [lmap o $offsets {format %.1f $o}] ps"
 } else {
   utl::warn FLW 476 "slice views with an ideal clock, clk pins not balanced"
