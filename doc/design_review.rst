@@ -243,8 +243,9 @@ Second review of the plan
      - The integration notes require ``clk`` stopped low after the slice 3
        edge, for longer than the worst ``scan_en`` delay, whenever
        ``scan_en`` changes. The scan simulation runs shift, capture and shift
-       again on the final netlists.
-     - ``make sim-scan``
+       again in that sequence and checks ``scan_en`` at the flops of each
+       group on every edge.
+     - ``make sim-scan`` (capture period)
    * - 6
      - The phase ring was reset by the raw ``rst_n``. A release near a
        ``clk`` edge can free one ring flop a cycle before another and lose or
@@ -255,8 +256,33 @@ Second review of the plan
        raises ``scan_mode`` only with ``clk`` stopped low.
      - ``make sim-reset4``, ``make sim-scan``
 
-``make sim-scan`` has run on the stitched netlists after the clock tree of
-both levels and passes, and ``make ir-shift`` has run there on estimated
-parasitics. Neither has run on the final routed netlists yet, so findings 7
-and 10 and case 6 are not closed by a final run. Case 5 has no run at all,
-because ``make sim-scan`` shifts only and has no capture cycle.
+Before it had a capture period, ``make sim-scan`` ran on the stitched
+netlists after the clock tree of both levels and passed, and ``make
+ir-shift`` has run there on estimated parasitics. Neither has run on the final
+routed netlists yet, so findings 7 and 10 and case 6 are not closed by a final
+run.
+
+For case 5 the scan simulation stops ``clk`` around one capture period as the
+integration notes prescribe, and a run fails unless:
+
+- each phase group sees ``scan_en`` at the first, middle and last flop of
+  each of its chains high on every edge of its clock, except on its one edge
+  of the capture period, where all are low. An unknown or mixed value fails,
+  and the testbench drives ``scan_en`` unknown for 2 ns after each change to
+  stand in for its delay to the flops.
+- a known random fill shifted in after the capture comes out of every chain
+  bit for bit once the chain's length has passed, at least 32 bits on the
+  longest chain.
+- no ``scan_out`` is unknown once that fill has passed through.
+
+The captured values are not compared, because we have no model of them. The
+run only requires that the capture changed some of the bits seen at
+``scan_out``. The 2 ns holds until the final netlists give the worst
+``scan_en`` delay. A delay of 5 ns or more fails the check, and the stop must
+then be lengthened. A netlist in which ``scan_en`` reaches the slice through a
+flop on ``clk`` fails it (``make sim-scan-selftest``).
+
+With the capture, the slice alone passes on its netlists after placement and
+after the clock tree (slice runs 6 and 7), in about 4 minutes of simulation
+each. The top with four slices compiles but has not been simulated with the
+capture, and no final netlist exists, so case 5 is not closed.

@@ -497,9 +497,12 @@ Each has bad inputs in ``tests/cases`` on which it must fail, and CI runs
 those. ``make sim-scan``, ``make flat-timing``, ``make check-cells`` and
 ``make ir-shift`` judge the final databases and netlists of both levels.
 
-- ``make sim-scan``: scan shift simulation through every chain of both levels
-  on the final netlists, from an unknown start, following the tester rules of
-  Integration notes, section Test
+- ``make sim-scan``: scan simulation of both levels on the final netlists,
+  from an unknown start, following the tester rules of Integration notes,
+  section Test. Two random fills are shifted through every chain, then one
+  capture period between two stops of ``clk``, in which each phase group must
+  take exactly one edge with ``scan_en`` low at its flops, and then a known
+  fill that must come out of every chain intact.
 - ``make sim-reset4``: four-state reset simulation in Icarus, in which no
   control output is unknown after reset and the phase ring and shift clocks
   are known after ``scan_mode`` rises

@@ -151,10 +151,15 @@ check-cells:
 	  done; \
 	  test $$status -eq 0 && echo "check-cells: PASS" || { echo "check-cells: FAIL"; exit 1; }
 
-# SCAN SHIFT SIMULATION
+# SCAN SIMULATION
 # Each level's chains are traced from its netlist by openroad, then shifted in Icarus from an
 # unknown start: two random fills through every chain at once, the top with its phase ring
-# running. Each level leaves <level>_shift.vcd, a window of four shift periods with full chains.
+# running, one capture period between two stops of clk, and a known fill that must come out
+# after it. Each level leaves <level>_shift.vcd, a window of four shift periods with full chains.
+#
+# The testbench drives scan_en unknown for SCAN_EN_DELAY ns after each change, while clk is
+# stopped, and fails when a group's edge finds it unknown at the flops. The value stands in for
+# the worst scan_en delay until the shift timing of the final netlists gives it.
 #
 # With zero-delay flops behind a zero-delay clock tree, whether a flop deeper in the tree takes
 # its neighbour's old or new value is left to the order of Icarus's events. The flop and latch
@@ -167,6 +172,7 @@ SCAN_LEVELS ?= rop_slice rop_top
 SCAN_SLICE_NETLIST ?= build/rop_slice/8_final.v
 SCAN_TOP_NETLIST ?= build/rop_top/8_route.v
 SCAN_SEED ?= 1
+SCAN_EN_DELAY ?= 2
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MACROS := $(sort $(wildcard rtl/macros/*.sv))
 SCAN_NETLISTS_rop_slice = $(SCAN_SLICE_NETLIST)
@@ -193,18 +199,20 @@ $(SCAN_BUILD)/cells/done: $(wildcard $(SCAN_CELLS)/*.v) scripts/checks.mk
 sim-scan-%: $(SCAN_BUILD)/cells/done
 	@echo "sim-scan: $* on $(SCAN_NETLISTS_$*)"
 	@SCAN_LEVEL=$* SCAN_NETLISTS="$(SCAN_NETLISTS_$*)" SCAN_CHAINS=$(SCAN_BUILD)/$*_chains.txt \
+	  SCAN_PROBES=$(SCAN_BUILD)/$*_probes.svh \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/scan_chains.tcl > $(SCAN_BUILD)/$*_chains.log 2>&1 \
 	  || { grep -E '^sim-scan|ERROR' $(SCAN_BUILD)/$*_chains.log || tail -20 $(SCAN_BUILD)/$*_chains.log; \
 	       echo "sim-scan: FAIL $* chains not traced"; exit 1; }
 	@grep '^sim-scan' $(SCAN_BUILD)/$*_chains.log
-	@iverilog -g2012 $(SCAN_DEFINES_$*) -s scan_tb -o $(SCAN_BUILD)/$*.vvp scripts/scan_tb.sv $(SCAN_NETLISTS_$*) \
+	@iverilog -g2012 $(SCAN_DEFINES_$*) -DSCAN_PROBES='"$(SCAN_BUILD)/$*_probes.svh"' \
+	  -s scan_tb -o $(SCAN_BUILD)/$*.vvp scripts/scan_tb.sv $(SCAN_NETLISTS_$*) \
 	  $(SCAN_MACROS) $(foreach vt,R L SL,$(SCAN_BUILD)/cells/$(vt)-*.v) $(SCAN_CELLS)/empty.v > $(SCAN_BUILD)/$*_compile.log 2>&1 \
 	  || { grep -v 'Timing checks are not supported\|sorry: ifnone' $(SCAN_BUILD)/$*_compile.log; \
 	       echo "sim-scan: FAIL $* does not compile"; exit 1; }
 	@rm -f $(SCAN_BUILD)/$*_shift.vcd
 	@status=0; /usr/bin/time -f "sim-scan: $* simulated in %e s, %M kB" -o $(SCAN_BUILD)/$*_sim.time \
 	  vvp -n $(SCAN_BUILD)/$*.vvp +chains=$(SCAN_BUILD)/$*_chains.txt +vcd=$(SCAN_BUILD)/$*_shift.vcd \
-	  +seed=$(SCAN_SEED) > $(SCAN_BUILD)/$*_sim.log 2>&1 || status=$$?; \
+	  +seed=$(SCAN_SEED) +scan_en_delay=$(SCAN_EN_DELAY) > $(SCAN_BUILD)/$*_sim.log 2>&1 || status=$$?; \
 	  grep '^sim-scan' $(SCAN_BUILD)/$*_sim.log || tail -20 $(SCAN_BUILD)/$*_sim.log; \
 	  cat $(SCAN_BUILD)/$*_sim.time; \
 	  test $$status -eq 0 && grep -q "^sim-scan: PASS $* " $(SCAN_BUILD)/$*_sim.log \
@@ -260,7 +268,8 @@ flat-timing:
 	  test $$status -eq 0 && echo "flat-timing: PASS" || { echo "flat-timing: FAIL"; exit 1; }
 
 # Each case edits the slice's netlist and must make sim-scan fail in its own way: a moved SI
-# stops the trace, a tied SE fails the shift on exactly one chain.
+# stops the trace, a tied SE fails the shift on exactly one chain, and scan_en behind a flop
+# leaves the slice shifting on its capture edge.
 SCAN_SELFTEST_BUILD := $(SCAN_BUILD)/selftest
 
 # In CI no routed slice exists, so the self-test takes the placed slice, whose chains are stitched
@@ -274,7 +283,7 @@ $(SCAN_PLACE_NETLIST): build/rop_slice/5_place.odb scripts/write_netlist.tcl
 sim-scan-selftest: $(SCAN_BUILD)/cells/done
 	@mkdir -p $(SCAN_SELFTEST_BUILD)/cells
 	@cp $(SCAN_BUILD)/cells/*.v $(SCAN_SELFTEST_BUILD)/cells/ && touch $(SCAN_SELFTEST_BUILD)/cells/done
-	@for case in si se; do \
+	@for case in si se capture; do \
 	  GOOD_NETLIST=$(SCAN_SLICE_NETLIST) BAD_NETLIST=$(SCAN_SELFTEST_BUILD)/bad_$$case.v \
 	    openroad -exit -no_init -no_splash -threads 1 tests/cases/sim_scan_bad_$$case.tcl \
 	    > $(SCAN_SELFTEST_BUILD)/bad_$$case.log 2>&1 \
@@ -292,6 +301,10 @@ sim-scan-selftest: $(SCAN_BUILD)/cells/done
 	  grep -q '^sim-scan: FAIL rop_slice 1 of 16 chains wrong' $(SCAN_SELFTEST_BUILD)/bad_se.out && test $$chains -eq 1 \
 	  || { cat $(SCAN_SELFTEST_BUILD)/bad_se.out; echo "selftest: FAIL sim-scan did not fail exactly one chain on the tied SE"; exit 1; }
 	@echo "selftest: sim-scan failed as expected: $$(grep -m1 '^sim-scan: FAIL rop_slice chain' $(SCAN_SELFTEST_BUILD)/bad_se.out)"
+	@grep -q '^sim-scan: FAIL rop_slice slice capture edge [0-9]* at [0-9.]* ns: scan_en at [0-9]* flops [1-9][0-9]* high' \
+	  $(SCAN_SELFTEST_BUILD)/bad_capture.out \
+	  || { cat $(SCAN_SELFTEST_BUILD)/bad_capture.out; echo "selftest: FAIL sim-scan missed the late scan_en"; exit 1; }
+	@echo "selftest: sim-scan failed as expected: $$(grep -m1 '^sim-scan: FAIL rop_slice slice capture edge' $(SCAN_SELFTEST_BUILD)/bad_capture.out)"
 	@echo "selftest: sim-scan PASS"
 
 # IR DROP IN SHIFT AND FUNC

@@ -2,6 +2,7 @@
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set level $::env(SCAN_LEVEL)
 set chains_file $::env(SCAN_CHAINS)
+set probes_file $::env(SCAN_PROBES)
 
 proc fail {message} {
   global level
@@ -76,11 +77,13 @@ if {$chains == 0 || [bus_width scan_in] != $chains} {
 array set owner {}
 set lengths {}
 set parities {}
+set probes {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set where "scan_out\[$chain\]"
   set length 0
   set inversions 0
+  set chain_flops {}
   while {1} {
     if {$net eq "NULL"} {
       fail "chain $chain: $where is not connected"
@@ -110,6 +113,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           fail "chain $chain: flop $name is already on chain $owner($name)"
         }
         set owner($name) $chain
+        lappend chain_flops $name
         incr length
         incr inversions
         set where "$name/SI"
@@ -134,6 +138,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths $length
   lappend parities [expr {$inversions % 2}]
+  lappend probes [lindex $chain_flops end] [lindex $chain_flops [expr {$length / 2}]] [lindex $chain_flops 0]
 }
 
 # COVERAGE
@@ -165,6 +170,29 @@ if {[llength $left_out]} {
 set channel [open $chains_file w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   puts $channel "$chain [lindex $lengths $chain] [lindex $parities $chain]"
+}
+close $channel
+
+# The testbench samples scan_en at the SE pins of the first, middle and last flop of each chain.
+# An instance name becomes a path under dut, one escaped identifier for each level of hierarchy.
+proc verilog_path {name} {
+  set path dut
+  foreach part [split [string map {\\/ \x01} $name] /] {
+    set part [string map {\x01 / \\ {}} $part]
+    if {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $part]} {
+      append path ".$part"
+    } else {
+      append path ".\\$part "
+    }
+  }
+  return $path
+}
+
+set channel [open $probes_file w]
+set index 0
+foreach name $probes {
+  puts $channel "assign scan_en_probe\[$index\] = [verilog_path $name].SE;"
+  incr index
 }
 close $channel
 
