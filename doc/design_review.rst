@@ -277,10 +277,19 @@ integration notes prescribe, and a run fails unless:
 
 The captured values are not compared, because we have no model of them. The
 run only requires that the capture changed some of the bits seen at
-``scan_out``. The 2 ns holds until the final netlists give the worst
-``scan_en`` delay. A delay of 5 ns or more fails the check, and the stop must
-then be lengthened. A netlist in which ``scan_en`` reaches the slice through a
-flop on ``clk`` fails it (``make sim-scan-selftest``).
+``scan_out``. A netlist in which ``scan_en`` reaches the slice through a flop
+on ``clk`` fails the check (``make sim-scan-selftest``).
+
+The 2 ns stand-in is checked by ``make flat-timing``, which measures the latest
+``scan_en`` delay in shift from the pin to the SE pin of every scan flop and
+clock gate of both levels, and fails when it reaches 2 ns. On the databases
+after the clock tree with estimated parasitics (slice run 7 and the top's tree
+built at 0d21c8a), it measured 4,680 ps at SS and 2,373 ps at FF, with the
+shift constraints' 5% late derate, at a response flop of the top's metadata
+cache, so that item fails. The top's ``scan_en`` reaches that flop through 34
+buffers in series, 28 of them inserted during placement. The item fails until
+the stand-in is raised to the measured delay or the ``scan_en`` tree is made
+shorter, and a delay of 5 ns or more would also need a longer stop.
 
 With the capture, the slice alone passes on its netlists after placement and
 after the clock tree (slice runs 6 and 7), in about 4 minutes of simulation

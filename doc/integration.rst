@@ -168,7 +168,8 @@ another captured. Whenever ``scan_en`` changes, the tester therefore:
 4. resumes with the top's edge
 
 Every group then sees the same sequence of shift and capture edges. The worst
-``scan_en`` delay is taken from the shift timing of the final netlists.
+``scan_en`` delay is the one that ``make flat-timing`` reports in shift for the
+final netlists of both levels.
 
 Capture
 ~~~~~~~

@@ -159,7 +159,7 @@ check-cells:
 #
 # The testbench drives scan_en unknown for SCAN_EN_DELAY ns after each change, while clk is
 # stopped, and fails when a group's edge finds it unknown at the flops. The value stands in for
-# the worst scan_en delay until the shift timing of the final netlists gives it.
+# the worst scan_en delay, and flat-timing fails when the measured delay reaches it.
 #
 # With zero-delay flops behind a zero-delay clock tree, whether a flop deeper in the tree takes
 # its neighbour's old or new value is left to the order of Icarus's events. The flop and latch
@@ -221,7 +221,8 @@ sim-scan-%: $(SCAN_BUILD)/cells/done
 # FLAT TIMING
 # Both levels' netlists and parasitics in one OpenSTA session for each mode and corner. The
 # parasitics are extracted from the routed databases, or estimated from placement with
-# FLAT_PARASITICS=estimate, which the output then says.
+# FLAT_PARASITICS=estimate, which the output then says. Each shift session also measures the
+# worst scan_en delay to the SE pins and holds it under the scan simulation's SCAN_EN_DELAY.
 
 FLAT_BUILD ?= $(CHECK_BUILD)/flat
 FLAT_SLICE_ODB ?= $(FINAL_SLICE_ODB)
@@ -258,10 +259,11 @@ flat-timing:
 	      sdc=$$([ $$mode = func ] && echo "$(FLAT_SDC_func)" || echo "$(FLAT_SDC_shift)"); \
 	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC="$$sdc" FLAT_DIR=$(FLAT_SPEF) FLAT_OUT=$(FLAT_BUILD) \
 	        FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICES="$(FLAT_SLICES)" FLAT_THREADS=$(FLAT_THREADS) \
+	        FLAT_SCAN_EN_LIMIT=$(SCAN_EN_DELAY) \
 	        sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	      grep -E '^(PASS|FAIL|INFO) ' $$log || true; \
 	      grep -q -E '^[0-9]+ passed, 0 failed$$' $$log \
-	        || { status=1; grep -q -E '^(PASS|FAIL) ' $$log || { tail -5 $$log; echo "FAIL $$mode $$corner: see $$log"; }; }; \
+	        || { status=1; grep -q -E '^[0-9]+ passed, [0-9]+ failed$$' $$log || { tail -5 $$log; echo "FAIL $$mode $$corner: see $$log"; }; }; \
 	    done; \
 	  done; \
 	  grep -h -E '^FIGURE ' $(FLAT_BUILD)/timing_*.log > $(FLAT_BUILD)/figures.txt || true; \
@@ -398,6 +400,11 @@ test-closing-checks:
 	  FLAT_MODES=func FLAT_CORNERS=FF FLAT_SDC_func=tests/cases/flat_timing_bad/constraints.sdc,\
 	  "FAIL func FF: clocked registers" "FAIL func FF: setup: WNS" "FAIL func FF: hold: WNS" \
 	  "FAIL func FF: setup top to slice" "FAIL func FF: hold slice to top")
+	$(call expect_failure,flat-timing shift on tests/cases/flat_timing_bad,$(CLOSING_SELFTEST)/flat_shift.out,\
+	  flat-timing FLAT_BUILD=$(CLOSING_SELFTEST)/flat_shift FLAT_SLICE_ODB=$(CLOSING_SELFTEST)/flat_rop_slice.odb \
+	  FLAT_TOP_ODB=$(CLOSING_SELFTEST)/flat_rop_top.odb FLAT_PARASITICS=estimate FLAT_CLOCKS=ideal \
+	  FLAT_MODES=shift FLAT_CORNERS=FF FLAT_SDC_shift=tests/cases/flat_timing_bad/shift.sdc,\
+	  "FAIL shift FF: scan_en delay: worst" "PASS shift FF: setup: WNS" "PASS shift FF: hold: WNS")
 	$(call expect_failure,flat-timing on unrouted databases,$(CLOSING_SELFTEST)/flat_unrouted.out,\
 	  flat-timing FLAT_BUILD=$(CLOSING_SELFTEST)/flat FLAT_SLICE_ODB=$(CLOSING_SELFTEST)/flat_rop_slice.odb \
 	  FLAT_TOP_ODB=$(CLOSING_SELFTEST)/missing.odb FLAT_PARASITICS=extract,\

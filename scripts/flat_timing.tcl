@@ -268,4 +268,78 @@ set channel [open $out/paths_${mode}_$corner.rpt w]
 puts $channel $paths
 close $channel
 
+# SCAN_EN DELAY
+# Latest delay from the port to every SE pin of a scan flop or clock gate, against the scan
+# simulation's stand-in. The case analysis is lifted, and the port's own arrival is taken off each
+# SE arrival, so that the input budget and the driving cell drop out. Only clock gates may have SE
+# tied off (the phase gates), and those are counted.
+if {$mode eq "shift"} {
+  set port [get_ports -quiet scan_en]
+  if {![llength $port]} {
+    stop "scan_en delay" "no port scan_en"
+  }
+  set limit [expr {[info exists ::env(FLAT_SCAN_EN_LIMIT)] ? $::env(FLAT_SCAN_EN_LIMIT) : ""}]
+  if {![string is double -strict $limit] || $limit <= 0} {
+    stop "scan_en delay" "FLAT_SCAN_EN_LIMIT is '$limit', not a delay in ns"
+  }
+  set limit [sta::time_sta_ui [expr {$limit * 1e-9}]]
+  unset_case_analysis $port
+  sta::find_timing_cmd 0
+
+  set reached 0
+  set tied 0
+  set missing {}
+  set worst ""
+  foreach pin [get_pins -hierarchical -quiet */SE] {
+    set vertex [lindex [$pin vertices] 0]
+    set delay ""
+    foreach edge {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+      if {$path eq "NULL"} continue
+      set start [$path start_path]
+      if {[get_full_name [$start pin]] ne "scan_en"} {
+        set delay "from [get_full_name [$start pin]]"
+        break
+      }
+      set time [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]]
+      if {![string is double -strict $time] || abs($time) > 1e6} {
+        set delay "arrival $time"
+        break
+      }
+      if {$delay eq "" || $time > $delay} {
+        set delay $time
+      }
+    }
+    if {$delay eq "" && [sta::pin_sim_logic_value $pin] in {0 1} &&
+        [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr tied
+    } elseif {![string is double -strict $delay]} {
+      lappend missing "[get_full_name $pin] [expr {$delay eq {} ? {no arrival} : $delay}]"
+    } else {
+      incr reached
+      if {$worst eq "" || $delay > $worst} {
+        set worst $delay
+        set worst_pin $pin
+      }
+    }
+  }
+  if {$worst eq ""} {
+    result 0 "scan_en delay" "no SE pin reached from scan_en, [llength $missing] without an arrival"
+  } else {
+    set figure "worst [ps $worst] ps at [get_full_name $worst_pin], limit [ps $limit] ps, $reached SE pins, $tied tied"
+    if {[llength $missing]} {
+      append figure ", [llength $missing] without an arrival from scan_en ([join [lrange $missing 0 2] {, }])"
+    }
+    result [expr {![llength $missing] && $worst < $limit}] "scan_en delay" $figure
+    puts "FIGURE scan_en_delay_${mode}_$corner [ps $worst]"
+    set paths [capture {
+      report_checks -from $port -to $worst_pin -format full -fields {slew cap fanout} -digits 1
+    }]
+    set channel [open $out/scan_en_${mode}_$corner.rpt w]
+    puts $channel $paths
+    close $channel
+    puts "INFO $scene: worst scan_en path in $out/scan_en_${mode}_$corner.rpt"
+  }
+}
+
 finish

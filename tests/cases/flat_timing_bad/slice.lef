@@ -14,6 +14,14 @@ MACRO rop_slice
         RECT 0 0.684 0.2 0.708 ;
     END
   END clk
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0 1.116 0.2 1.14 ;
+    END
+  END scan_en
   PIN d_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
