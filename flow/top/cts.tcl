@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
 # The builder balances each clock gate and macro by the insertion delay below it, the slices'
 # from their views
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-# Clusters of at most 12 flops within 20 um: the gated groups are scattered, and at 20 flops in
-# 40 um their leaf nets carried 40 fF of wire and up to 275 ps of slew at SS
+# Clusters of at most 8 flops within 15 um: the gated groups are scattered, and at 20 flops in
+# 40 um their leaf nets carried 40 fF of wire and up to 275 ps of slew at SS, at 12 in 20 um
+# 112 ps, where 60 ps at TT is the limit
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 15 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 repair_clock_nets

@@ -63,8 +63,11 @@ for {set n 0} {$n < 4} {incr n} {
 }
 
 # SRAMS
-# The cache's SRAMs flank its logic at the middle of the spine, all pins facing it: way 0 on the
-# west, mirrored, and the tags above way 1 on the east
+# The cache's SRAMs stand in one row along the bottom of the spine, so that the wide buses
+# between the slices' pins and the spine's middle cross above them on M2 to M6. Stacked in the
+# spine's middle they walled off M2 and M4 for 86 um of its height, and the global route detoured
+# clock leaf nets there ninefold. West to east: way 0 mirrored and the tags face the cache's
+# logic between them, and way 1 faces the tags' back across a gap for its pins.
 set data_srams [lsort [lmap i [$block getInsts] {expr {[[$i getMaster] getName] eq "fakeram_256x64" ? [$i getName] : [continue]}}]]
 set tag_srams [lmap i [$block getInsts] {expr {[[$i getMaster] getName] eq "fakeram7_256x34" ? [$i getName] : [continue]}}]
 if {[llength $data_srams] != 2 || [llength $tag_srams] != 1} {
@@ -79,20 +82,20 @@ proc macro_size {name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 lassign [macro_size $way0] way_width way_height
-set tag_height [lindex [macro_size $tags] 1]
+lassign [macro_size $tags] tag_width tag_height
 set cache_width 24.0
-set sram_spacing 2.16
-set stack_height [expr {$way_height + $sram_spacing + $tag_height}]
-set spine_middle [expr {($core_margin + $slice_y) / 2.0}]
-if {$spine_middle - $stack_height / 2.0 < $core_margin + 2.0 || $spine_middle + $stack_height / 2.0 > $slice_y - 2.0} {
-  utl::error FLW 414 "the SRAMs do not fit in the spine below the slices"
+set pin_gap 8.64
+set sram_y [snap [expr {$core_margin + 4.32}]]
+if {$sram_y + max($way_height, $tag_height) > $slice_y - 40.0} {
+  utl::error FLW 414 "the SRAMs leave under 40 um of the spine below the slices"
 }
-set west_x [snap [expr {$die_width / 2.0 - $cache_width / 2.0 - $way_width}]]
-set east_x [snap [expr {$die_width / 2.0 + $cache_width / 2.0}]]
-place_macro -macro_name $way0 -location [list $west_x [snap [expr {$spine_middle - $way_height / 2.0}]]] -orientation MY
-set stack_y [snap [expr {$spine_middle - $stack_height / 2.0}]]
-place_macro -macro_name $way1 -location [list $east_x $stack_y] -orientation R0
-place_macro -macro_name $tags -location [list $east_x [snap [expr {$stack_y + $way_height + $sram_spacing}]]] -orientation R0
+set row_width [expr {2 * $way_width + $cache_width + $tag_width + $pin_gap}]
+set west_x [snap [expr {$die_width / 2.0 - $row_width / 2.0}]]
+set tag_x [snap [expr {$west_x + $way_width + $cache_width}]]
+set east_x [snap [expr {$tag_x + $tag_width + $pin_gap}]]
+place_macro -macro_name $way0 -location [list $west_x $sram_y] -orientation MY
+place_macro -macro_name $tags -location [list $tag_x $sram_y] -orientation R0
+place_macro -macro_name $way1 -location [list $east_x $sram_y] -orientation R0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
