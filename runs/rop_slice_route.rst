@@ -170,6 +170,62 @@ the scan ports had no ``[[inserted]]`` entry, and six bits of
 are never read. Both are now in the configuration with their reasons, and
 equiv and structure then passed.
 
+Lower layers held back, third detailed route
+--------------------------------------------
+
+Most of the first pass's violations were on M2, where every standard-cell pin
+is reached. Global route had spread its demand evenly over M2 to M6 with the
+kit's flat adjustment of 0.25, so M2 carried signal wires over the pins. The
+adjustments are now 0.60 on M2, 0.45 on M3 and 0.15 on M4 to M6 (403885b). A
+trial route of the tree database showed no overflow and about a third of the
+M2 demand moved to M4 and M5, and the global-route stage then ran in full
+(slice run 10, RTL 97e65a9, flow 403885b; the stages up to the tree were
+rebuilt unchanged):
+
+.. code-block:: text
+
+   M2              179893         91171           50.68%             0 /  0 /  0
+   M3              364913        200551           54.96%             0 /  0 /  0
+   M4              457501        176894           38.67%             0 /  0 /  0
+   M5              477272        145509           30.49%             0 /  0 /  0
+   M6              341324         36870           10.80%             0 /  0 /  0
+   worst slack max -0.67
+   worst slack min -6.52
+   hold buffers 4115, 419.9 um2, 5.34% of 7866.3 um2 of cells
+
+The detailed route of that database (slice run 11, 10 threads) converges, but
+slowly. Its first three passes each reroute the whole block:
+
+============ ============ ========== ========================================
+Pass         Violations   Time (min) Largest groups
+============ ============ ========== ========================================
+0            18,466       39.8       M2 eolKeepOut 4,506, M3 spacing 926
+1            3,008        68.8       M2 eolKeepOut 882, M3 spacing 376
+2            2,272        56.5       M2 eolKeepOut 720, M3 spacing 289
+3            111          37.7       regions with violations only
+4            6            11.9
+5 and 6      5 and 5      4.1, 3.5   guide tiles; M3 spacing to VSS at
+                                     (40.3, 61.0) and one M2 end of line at
+                                     (98.3, 51.4)
+7            5 so far     over 12    stubborn tiles, still running
+============ ============ ========== ========================================
+
+The first pass left 18% fewer violations than at the flat adjustment (22,374)
+in 20% less thread time (40 minutes at 10 threads against 62 at 8). The
+first three passes reroute the whole block and took 2 hours 45 minutes; from
+the fourth on the router works only where violations are left. The seventh
+pass, the router's phase for stubborn tiles, was still running with the same
+5 violations when the session's time ran out. The stage writes its database
+only when no violation is left, so no routed database exists yet.
+
+The next run should start the detailed route first, on every free core, and
+cut the M2 crowding further before it: the HBxp67 hold cells (4,115 of them,
+the narrow cells that the platform bars), and rows filled to 70 to 80% in
+places (the slice is at 63% on average), are the suspects. The bands across
+the picture of the global-route database are not empty rows: a count per row
+of the tree database found every row between 10% and 81% full. What the
+picture draws there was not looked into.
+
 What failed or was not checked
 ------------------------------
 
@@ -177,8 +233,9 @@ What failed or was not checked
   per-corner timing on extracted parasitics, the slice's views from its
   routed database, the routed picture and a sign-off run on a final layout
   are still to come.
-- The routed timing is not known yet. At global route, 20 hold misses of up to
-  1.5 ps at FF were left to the repair of that stage.
+- The routed timing is not known yet. At global route, hold misses of up to
+  1.5 ps (run 8) and 6.5 ps (run 10) at FF were left after the repair of that
+  stage, and setup missed by 0.7 ps in run 10.
 - Multi-corner sessions warn that the FF views of the XOR and XNOR cells have
   timing groups that the SS views lack (STA-1111). The single-corner
   sessions of sign-off are not affected.

@@ -22,6 +22,8 @@ slice     6     213d4a1         placement    +32.4     0         +8.1      \-   
 slice     7     213d4a1         clock tree   +15.5     0         +0.3      \-         \-    10,752   rop_slice_route
 slice     8     213d4a1         global route +1.5      0         -1.5      0          \-    10,811   rop_slice_route
 slice     9     213d4a1         detail route \-        \-        \-        \-         22374 10,811   rop_slice_route
+slice     10    97e65a9         global route -0.7      -0.7      -6.5      0          \-    10,809   rop_slice_route
+slice     11    97e65a9         detail route \-        \-        \-        \-         5     10,809   rop_slice_route
 top       1-4   before ee25a61  placement    -681 to   see       \-        \-         \-    82,695   rop_top, rop_top_first_place
                                              -151.8    rop_top
 top       5     before d10e456  placement    -96.0     -9,394    \-        \-         \-    82,227   rop_top_place
@@ -30,10 +32,25 @@ top       7     a16a3e2         placement    -1.1      -2.1      \-        \-   
 top       8     b1d568f         placement    +0.4      0         \-        \-         \-    81,071   rop_top_scan
 top       9     b1d568f         clock tree   -25.4     -65.8     +8.5      \-         \-    81,888   rop_top_cts
 top       10    b1d568f         global route \-        \-        \-        26,653     \-    81,888   rop_top_groute
+top       11    0d21c8a         placement    +0.7      0         \-        \-         \-    \-       rop_top_groute
+top       12    0d21c8a         clock tree   -50.8     -482.9    -3.8      \-         \-    \-       rop_top_groute
+top       13    0d21c8a         global route -1,006.7  -955,067  -469.0    0          \-    \-       rop_top_groute
+top       14    d789415         clock tree   -25.6     -124.1    +9.7      \-         \-    \-       rop_top_groute
+top       15    d789415         global route -229.4    -50,313   -98.7     0          \-    \-       rop_top_groute
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
-sign-off figure. Slice run 5 is the tree on the RTL before the reset register,
+sign-off figure. From slice run 10 and top run 11 on, the RTL column gives the
+RTL commit (97e65a9, the freeze) for the slice and the flow's commit for the
+top, whose RTL is the same. Slice run 10 is the global route with M2 and M3
+held back (flow 403885b) and run 11 its detailed route, still in its seventh
+pass when the session's time ran out; its DRC figure is the count after the
+sixth. Top runs 11 to 13 are
+one run on slice views written from the slice's global route with its tree
+propagated, with routability-driven placement at 0.35; runs 14 and 15 are the
+same flow with the cache's SRAMs in a row along the spine's bottom. The
+figures of runs 13 and 15 are from before the repair at global route, and the
+area column is left empty where the stage's report does not give it. Slice run 5 is the tree on the RTL before the reset register,
 before any repair after the tree; runs 6 to 8 are one run of the slice flow
 (b1d568f) with chains stitched, through the stages named. Top runs 8 and 9
 are one run of the top flow on the slice's placed views (ideal clock), with

@@ -18,11 +18,12 @@ over the whole block. The top after placement is `runs/rop_top_place.png`.
 
 ## Status
 
-Both levels are synthesized, scanned, placed and clock-tree built at full
-size, and the slice is globally routed with no overflow. Neither level is
-detail-routed yet, so there is no GDS and no whole sign-off run on a final
-layout. The design is **not signed off**. What is open stands in
-`signoff/pending` and below.
+Both levels are synthesized, scanned, placed, clock-tree built and globally
+routed at full size with no overflow. The slice's detailed route came down to
+5 violations but had not finished when the last session's time ran out, and
+the top's repair at global route was still running, so neither level has a
+routed database, a GDS or a whole sign-off run on a final layout. The design
+is **not signed off**. What is open stands in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit 97e65a9. Measured outlines: `rop_slice`
 die 135.216 x 136.080 um (53.0% at floorplan); `rop_top` die 583.20 x
@@ -38,12 +39,12 @@ not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +1.5 ps after global route (+15.5 after the tree); top func -25.4 ps after the tree, on the placed slice's views | slice 8, top 9 |
-| Hold | met at SS and FF in both modes | slice -1.5 ps at FF after global route; top func +8.5 ps at FF after the tree; boundary top to slice -259 ps at SS in `make flat-timing` (top balanced to ideal-clock slice views) | slice 8, top 9, flat-timing on the tree databases |
-| Shift timing | met | top -2022 ps at SS: `rst_n` with 2 ns of input delay against the top's phase reaches the slice reset copies on later phases; APB inputs -435 ps (4 ns budget in a 5 ns period) | top 9 |
-| Hold buffers | under 8% of cell area | slice 5.3% (4,112 delay cells); top 8.63% | slice 8, top 9 |
-| SLVT | at most 25% of cells | slice 0.01%; top 1.12% | slice 8, top 9 |
-| Clock slew | at most 60 ps at typical | slice 55.2 ps (TT); top 137.6 ps at SS (not tuned) | slice 8, top 9 |
+| Setup | met at SS, 5% OCV, 30 ps | slice -0.7 ps after global route; top func -25.6 ps after the tree and -55.3 ps after setup repair at global route, on slice views from the slice's global route | slice 10, top 14 and 15 |
+| Hold | met at SS and FF in both modes | slice -6.5 ps at FF after global route; top func +9.7 ps at FF after the tree, -98.7 ps at global route before its hold repair; boundary top to slice -259 ps at SS in `make flat-timing` on the older tree databases (top balanced to ideal-clock slice views) | slice 10, top 14 and 15, flat-timing on the tree databases |
+| Shift timing | met | top -110.4 ps at SS after the tree, from `u_slice3` to a clock gate of the combiner; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes now give the tester | top 14 |
+| Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 5.01% after the tree (`make check-cells`) | slice 10, top 14 |
+| SLVT | at most 25% of cells | slice 0.01%; top 1.50% | slice 10, top 14 |
+| Clock slew | at most 60 ps at typical | slice 55.2 ps (TT, run 8); top 159.1 ps at SS after the tree, on the input stage's pin registers along the south edge | slice 8, top 14 |
 | Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top 23,033 of its own, against 25,500 (passes) | `signoff_slice_grt`, `signoff_top_cts` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
 | `DECOMP_LANES` | 8 or 16 | 16 | |
@@ -51,8 +52,8 @@ not sign-off figures.
 | Slice bound | plain fragment within 8 cycles | RTL assertion holds in every run; `MAX_WAIT` 39 in the workload | bench |
 | Metadata hit | within 6 cycles | RTL assertion holds in every run | bench |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015; `make check-floorplan` 20 of 20 and 17 of 17 | slice 6, top 8 |
-| Scan shift simulation | passes through every chain on the final netlists | passes on the netlists after the clock tree (slice of 906ba8d alone, 16 chains; top of b1d568f with four slices, 72 chains, 33 minutes); not run on final netlists, which do not exist | `make sim-scan` |
-| Routing | slice M1 to M6, top M1 to M7 | slice global route 0 overflow, 31.6% of M2 to M6; detailed route stopped unfinished at 22,374 violations after its first pass; top global route 26,653 overflow | slice 8 and 9, top 10 |
+| Scan shift simulation | passes through every chain on the final netlists | passes on the netlists after the clock tree (slice alone, 16 chains, also with a capture period between two shifts; top of b1d568f with four slices, 72 chains, shift only, 33 minutes); not run on final netlists, which do not exist | `make sim-scan` |
+| Routing | slice M1 to M6, top M1 to M7 | slice global route 0 overflow with M2 and M3 held back; detailed route at 5 violations after its sixth pass, unfinished; top global route 0 overflow after 9 extra rounds | slice 10 and 11, top 15 |
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | top 7, `make ir-shift` on 6_cts |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry run of 0cb10c8 |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_grt`, `signoff_top_cts`, CI dry run |
@@ -66,23 +67,30 @@ mutants at both levels, scan stitching at both levels, the clock trees and
 post-tree repair, the slice's global route, and the project's own scripts
 (`make sim-scan`, `make flat-timing`, `make check-cells`, `make ir-shift`,
 `make sim-reset4`, `make check-floorplan`), each failing on its bad inputs in
-`tests/cases`.
+`tests/cases`. The scan simulation now runs shift, capture and shift again
+(review case 5) and checks `scan_en` at the flops of every phase group, and
+flat timing measures the worst `scan_en` delay.
 
 Open:
 
 - Detailed routing, fill and GDS of both levels, and so the whole sign-off
-  runs on final layouts, the slice's views from its routed database, and the
-  own scripts on final netlists. The slice's first detailed route reached
-  22,374 violations after its first pass (62 minutes at 8 threads), mostly on
-  M2. The top's global route overflows in the middle of the spine, where
-  placement packs cells at its 0.60 density target.
+  runs on final layouts, the slice's final views, and the own scripts on
+  final netlists. The slice's detailed route takes about four hours at 10
+  threads: its first three passes reroute the whole block (18,466, 3,008 and
+  2,272 violations), and the next three left 111, 6 and 5. The stage writes
+  its database only at zero.
 - The slice's cell count, 4% over the 1.5 times bar. The open-block table is
   about half of the slice.
-- The top's clock: slew, the balance of the slices' clock pins to their
-  insertion (needs the routed slice's views), and hold buffers over 8%.
-- Shift-mode timing of `rst_n` and the APB inputs at the top, which needs a
-  decision on the tester timing sets or the shift budgets.
-- Review case 5 (shift, capture, shift) has no simulation.
+- The top's clock slew (159.1 ps at SS after the tree) and the drift of the
+  slices' clock pins from their insertion between the tree and the global
+  route (+55.5 to +105.9 ps).
+- The top's shift setup, -110.4 ps from slice 3 to the combiner's clock
+  gates.
+- The worst `scan_en` delay, 4,679.7 ps at SS on the tree databases through
+  34 buffers in series, against the scan simulation's 2 ns stand-in (`make
+  flat-timing` fails on it).
+- `make check-cells` counts hold buffers from the flow's logs one a cell, but
+  the top's repair logged 751 for 2,935 cells, so its log check fails.
 
 ## Test command
 
@@ -96,7 +104,10 @@ that the project writes. Beside these, `signoff run --only
 lock,design,bench,coverage,mutants` runs on both levels. It ends with `N
 passed, N failed`. `.ci/run` installs what it needs and calls it. A dry run of
 `.ci/run` on a clean clone with an empty HOME passed 16 of 16 steps in about
-26 minutes (at 0cb10c8), most of it the top's mutants beside the flow.
+26 minutes (at 0cb10c8), most of it the top's mutants beside the flow. A
+second one, at d789415 with the scan simulation's capture period and the
+`scan_en` delay check in the self-tests, passed 16 of 16 in 47.5 minutes at
+the lowest priority beside a detailed route on 10 threads.
 
 Other targets: `make slice` (through GDS) and `make top`, the stages of each
 level (`make cts-slice`, `make grt-slice`, `make route-slice`, `make
