@@ -4,8 +4,7 @@ load_top_stage $top_build/7_groute.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $top_build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $top_build/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $top_build/reports/route_antenna.rpt
 
