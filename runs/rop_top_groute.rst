@@ -136,14 +136,24 @@ Worst clock pin slew at SS (ps)     790.8        210.9
 
 The repair at global route then took setup from -228.0 to -55.3 ps, with 4
 endpoints left at the metadata response's pin registers
-(``u_meta_cache.md_rsp_data_q``), and was repairing 2,154 hold misses (worst
--98.7 ps at FF) when the session's time ran out, so run 15 wrote no database.
+(``u_meta_cache.md_rsp_data_q``), and hold from -98.7 to -50.7 ps at FF,
+where it stopped short of its margin (RSZ-0064) with the hold buffers at 7.99%
+of the top's cell area:
+
+.. code-block:: text
+
+   [INFO FLW-0480] setup WNS -55.3 ps, TNS -366.4 ps
+   [INFO FLW-0480] hold WNS -50.7 ps, TNS -519.5 ps
+   [INFO FLW-0480] top's own cells: 38152, area 6309.9 um2, hold buffers 504.2 um2 (7.99%), SLVT 2.26% of cells
+
+The stage took 70 minutes at 4 threads beside the slice's detailed route.
 
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - No detailed route of the top has run, so there is no GDS and no routed
-  figure.
+  figure. Setup (-55.3 ps) and hold (-50.7 ps at FF) are still missed at
+  global route, and the hold buffers stand at the 8% limit.
 - The clock slew limit (60 ps at TT) is not met after the tree or at global
   route. The input stage's pin registers stand along the whole south edge, so
   their leaf nets are long whatever the cluster size.

@@ -36,7 +36,7 @@ top       11    0d21c8a         placement    +0.7      0         \-        \-   
 top       12    0d21c8a         clock tree   -50.8     -482.9    -3.8      \-         \-    \-       rop_top_groute
 top       13    0d21c8a         global route -1,006.7  -955,067  -469.0    0          \-    \-       rop_top_groute
 top       14    d789415         clock tree   -25.6     -124.1    +9.7      \-         \-    \-       rop_top_groute
-top       15    d789415         global route -229.4    -50,313   -98.7     0          \-    \-       rop_top_groute
+top       15    d789415         global route -55.3     -366.4    -50.7     0          \-    \-       rop_top_groute
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -49,7 +49,8 @@ sixth. Top runs 11 to 13 are
 one run on slice views written from the slice's global route with its tree
 propagated, with routability-driven placement at 0.35; runs 14 and 15 are the
 same flow with the cache's SRAMs in a row along the spine's bottom. The
-figures of runs 13 and 15 are from before the repair at global route, and the
+figures of run 13 are from before the repair at global route, which was
+stopped, and those of run 15 from after it (-229.4 ps and -98.7 ps before). The
 area column is left empty where the stage's report does not give it. Slice run 5 is the tree on the RTL before the reset register,
 before any repair after the tree; runs 6 to 8 are one run of the slice flow
 (b1d568f) with chains stitched, through the stages named. Top runs 8 and 9

@@ -21,8 +21,8 @@ over the whole block. The top after placement is `runs/rop_top_place.png`.
 Both levels are synthesized, scanned, placed, clock-tree built and globally
 routed at full size with no overflow. The slice's detailed route came down to
 5 violations but had not finished when the last session's time ran out, and
-the top's repair at global route was still running, so neither level has a
-routed database, a GDS or a whole sign-off run on a final layout. The design
+the top is repaired at global route but not yet detail-routed, so neither
+level has a routed database, a GDS or a whole sign-off run on a final layout. The design
 is **not signed off**. What is open stands in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit 97e65a9. Measured outlines: `rop_slice`
@@ -40,10 +40,10 @@ not sign-off figures.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup | met at SS, 5% OCV, 30 ps | slice -0.7 ps after global route; top func -25.6 ps after the tree and -55.3 ps after setup repair at global route, on slice views from the slice's global route | slice 10, top 14 and 15 |
-| Hold | met at SS and FF in both modes | slice -6.5 ps at FF after global route; top func +9.7 ps at FF after the tree, -98.7 ps at global route before its hold repair; boundary top to slice -259 ps at SS in `make flat-timing` on the older tree databases (top balanced to ideal-clock slice views) | slice 10, top 14 and 15, flat-timing on the tree databases |
+| Hold | met at SS and FF in both modes | slice -6.5 ps at FF after global route; top func +9.7 ps at FF after the tree, -50.7 ps after the hold repair at global route, which stopped short of its margin; boundary top to slice -259 ps at SS in `make flat-timing` on the older tree databases (top balanced to ideal-clock slice views) | slice 10, top 14 and 15, flat-timing on the tree databases |
 | Shift timing | met | top -110.4 ps at SS after the tree, from `u_slice3` to a clock gate of the combiner; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes now give the tester | top 14 |
-| Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 5.01% after the tree (`make check-cells`) | slice 10, top 14 |
-| SLVT | at most 25% of cells | slice 0.01%; top 1.50% | slice 10, top 14 |
+| Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 5.01% after the tree (`make check-cells`), 7.99% after global route | slice 10, top 14 and 15 |
+| SLVT | at most 25% of cells | slice 0.01%; top 1.50% after the tree, 2.26% after global route | slice 10, top 14 and 15 |
 | Clock slew | at most 60 ps at typical | slice 55.2 ps (TT, run 8); top 159.1 ps at SS after the tree, on the input stage's pin registers along the south edge | slice 8, top 14 |
 | Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top 23,033 of its own, against 25,500 (passes) | `signoff_slice_grt`, `signoff_top_cts` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
