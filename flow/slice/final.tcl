@@ -5,7 +5,9 @@ load_stage $build_dir/7_route.odb
 # FILL
 # Every row is filled, as the deck requires. Fill has only rails, so it can
 # go in after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each row takes fill of its neighbours' threshold flavour, so all three are offered
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

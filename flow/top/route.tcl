@@ -10,7 +10,9 @@ check_antennas -report_file $top_build/reports/route_antenna.rpt
 
 # FILL
 # Every row is filled and the taps stay. Fill has only rails, so it goes in after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each row takes fill of its neighbours' threshold flavour, so all three are offered
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
