@@ -23,7 +23,8 @@ slice     7     213d4a1         clock tree   +15.5     0         +0.3      \-   
 slice     8     213d4a1         global route +1.5      0         -1.5      0          \-    10,811   rop_slice_route
 slice     9     213d4a1         detail route \-        \-        \-        \-         22374 10,811   rop_slice_route
 slice     10    97e65a9         global route -0.7      -0.7      -6.5      0          \-    10,809   rop_slice_route
-slice     11    97e65a9         detail route \-        \-        \-        \-         5     10,809   rop_slice_route
+slice     11    97e65a9         detail route \-        \-        \-        \-         0     10,809   rop_slice_route
+slice     12    97e65a9         final        +11.3     0         -7.4      \-         0     10,809   rop_slice_route
 top       1-4   before ee25a61  placement    -681 to   see       \-        \-         \-    82,695   rop_top, rop_top_first_place
                                              -151.8    rop_top
 top       5     before d10e456  placement    -96.0     -9,394    \-        \-         \-    82,227   rop_top_place
@@ -43,9 +44,9 @@ Hold is judged only at SS with ideal clocks before the clock tree, so it is no
 sign-off figure. From slice run 10 and top run 11 on, the RTL column gives the
 RTL commit (97e65a9, the freeze) for the slice and the flow's commit for the
 top, whose RTL is the same. Slice run 10 is the global route with M2 and M3
-held back (flow 403885b) and run 11 its detailed route, still in its seventh
-pass when the session's time ran out; its DRC figure is the count after the
-sixth. Top runs 11 to 13 are
+held back (flow 403885b), run 11 its detailed route (seven passes, 4 hours at
+10 threads) and run 12 the fill and final stage, timed on extracted
+parasitics one corner a session. Top runs 11 to 13 are
 one run on slice views written from the slice's global route with its tree
 propagated, with routability-driven placement at 0.35; runs 14 and 15 are the
 same flow with the cache's SRAMs in a row along the spine's bottom. The

@@ -9,21 +9,20 @@ at 1.0 GHz (SS, 0.63 V, 100 C) as four identical color slices (`rop_slice`,
 hardened once, placed four times) under a top (`rop_top`), with 35 SRAMs, and
 is signed off in functional mode and in staggered scan shift.
 
-![rop_slice after global routing](runs/rop_slice_global_route.png)
+![rop_slice after detailed routing](runs/rop_slice_route.png)
 
-The picture is one slice after global routing: the eight tile-buffer banks
-stand in two columns along the west and east edges with their pins turned to
-the merge datapath between them, and the M5 and M6 straps of the grid run
-over the whole block. The top after placement is `runs/rop_top_place.png`.
+The picture is one slice after detailed routing and fill: the eight
+tile-buffer banks stand in two columns along the west and east edges with
+their pins turned to the merge datapath between them, and the M5 and M6
+straps of the grid run over the whole block. The top after placement is `runs/rop_top_place.png`.
 
 ## Status
 
-Both levels are synthesized, scanned, placed, clock-tree built and globally
-routed at full size with no overflow. The slice's detailed route came down to
-5 violations but had not finished when the last session's time ran out, and
-the top is repaired at global route but not yet detail-routed, so neither
-level has a routed database, a GDS or a whole sign-off run on a final layout. The design
-is **not signed off**. What is open stands in `signoff/pending` and below.
+The slice is routed with no violation, filled and streamed to GDS (slice run
+12), and a whole sign-off run has judged that final layout. The top is
+synthesized, scanned, placed, clock-tree built and globally routed with no
+overflow, and repaired there, but not yet detail-routed, so it has no GDS and
+no whole run on a final layout. The design is **not signed off**. What is open stands in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit 97e65a9. Measured outlines: `rop_slice`
 die 135.216 x 136.080 um (53.0% at floorplan); `rop_top` die 583.20 x
@@ -39,12 +38,12 @@ not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice -0.7 ps after global route; top func -25.6 ps after the tree and -55.3 ps after setup repair at global route, on slice views from the slice's global route | slice 10, top 14 and 15 |
-| Hold | met at SS and FF in both modes | slice -6.5 ps at FF after global route; top func +9.7 ps at FF after the tree, -50.7 ps after the hold repair at global route, which stopped short of its margin; boundary top to slice -259 ps at SS in `make flat-timing` on the older tree databases (top balanced to ideal-clock slice views) | slice 10, top 14 and 15, flat-timing on the tree databases |
+| Setup | met at SS, 5% OCV, 30 ps | slice +11.3 ps on the final layout with extracted parasitics; top func -25.6 ps after the tree and -55.3 ps after setup repair at global route, on slice views from the slice's global route | slice 12, top 14 and 15 |
+| Hold | met at SS and FF in both modes | slice -7.4 ps at FF on the final layout (32 scan paths into the open-block table); top func +9.7 ps at FF after the tree, -50.7 ps after the hold repair at global route, which stopped short of its margin; boundary top to slice -259 ps at SS in `make flat-timing` on the older tree databases (top balanced to ideal-clock slice views) | slice 12, top 14 and 15, flat-timing on the tree databases |
 | Shift timing | met | top -110.4 ps at SS after the tree, from `u_slice3` to a clock gate of the combiner; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes now give the tester | top 14 |
 | Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 5.01% after the tree (`make check-cells`), 7.99% after global route | slice 10, top 14 and 15 |
 | SLVT | at most 25% of cells | slice 0.01%; top 1.50% after the tree, 2.26% after global route | slice 10, top 14 and 15 |
-| Clock slew | at most 60 ps at typical | slice 55.2 ps (TT, run 8); top 159.1 ps at SS after the tree, on the input stage's pin registers along the south edge | slice 8, top 14 |
+| Clock slew | at most 60 ps at typical | slice 56.0 ps at TT on the final layout (61.3 at SS); top 159.1 ps at SS after the tree, on the input stage's pin registers along the south edge | slice 12, top 14 |
 | Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top 23,033 of its own, against 25,500 (passes) | `signoff_slice_grt`, `signoff_top_cts` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
 | `DECOMP_LANES` | 8 or 16 | 16 | |
@@ -53,7 +52,7 @@ not sign-off figures.
 | Metadata hit | within 6 cycles | RTL assertion holds in every run | bench |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015; `make check-floorplan` 20 of 20 and 17 of 17 | slice 6, top 8 |
 | Scan shift simulation | passes through every chain on the final netlists | passes on the netlists after the clock tree (slice alone, 16 chains, also with a capture period between two shifts; top of b1d568f with four slices, 72 chains, shift only, 33 minutes); not run on final netlists, which do not exist | `make sim-scan` |
-| Routing | slice M1 to M6, top M1 to M7 | slice global route 0 overflow with M2 and M3 held back; detailed route at 5 violations after its sixth pass, unfinished; top global route 0 overflow after 9 extra rounds | slice 10 and 11, top 15 |
+| Routing | slice M1 to M6, top M1 to M7 | slice detailed route with no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top global route 0 overflow after 9 extra rounds, no detailed route | slice 11, top 15 |
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | top 7, `make ir-shift` on 6_cts |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry run of 0cb10c8 |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_grt`, `signoff_top_cts`, CI dry run |
@@ -73,12 +72,13 @@ flat timing measures the worst `scan_en` delay.
 
 Open:
 
-- Detailed routing, fill and GDS of both levels, and so the whole sign-off
-  runs on final layouts, the slice's final views, and the own scripts on
-  final netlists. The slice's detailed route takes about four hours at 10
-  threads: its first three passes reroute the whole block (18,466, 3,008 and
-  2,272 violations), and the next three left 111, 6 and 5. The stage writes
-  its database only at zero.
+- Detailed routing, fill and GDS of the top, and so its whole sign-off run on
+  a final layout, and the own scripts on final netlists of both levels. The
+  slice's detailed route takes about four hours at 10 threads (18,466, 3,008,
+  2,272, 111, 6, 5 and 0 violations after its seven passes), so the next run
+  of either level starts it first.
+- The slice's hold at FF on the final layout (-7.4 ps on 32 scan paths) and
+  its slew misses, which need an ECO stage on the routed database.
 - The slice's cell count, 4% over the 1.5 times bar. The open-block table is
   about half of the slice.
 - The top's clock slew (159.1 ps at SS after the tree) and the drift of the
