@@ -185,7 +185,7 @@ sim-scan: $(addprefix sim-scan-,$(SCAN_LEVELS))
 
 $(SCAN_BUILD)/cells/done: $(wildcard $(SCAN_CELLS)/*.v) scripts/checks.mk
 	@mkdir -p $(SCAN_BUILD)/cells
-	@for file in $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v; do \
+	@for file in $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v $(SCAN_CELLS)/empty.v; do \
 	  for vt in R L SL; do \
 	    sed -e 's/^\(\s*buf\) (\(QN\?, int_fwire_IQN\?\));/\1 #0.01 (\2);/' \
 	      -e '/\/\/ Additional timing gates/,/^\s*specify/{/^\s*\(and\|or\|not\) (/d}' \
@@ -206,7 +206,7 @@ sim-scan-%: $(SCAN_BUILD)/cells/done
 	@grep '^sim-scan' $(SCAN_BUILD)/$*_chains.log
 	@iverilog -g2012 $(SCAN_DEFINES_$*) -DSCAN_PROBES='"$(SCAN_BUILD)/$*_probes.svh"' \
 	  -s scan_tb -o $(SCAN_BUILD)/$*.vvp scripts/scan_tb.sv $(SCAN_NETLISTS_$*) \
-	  $(SCAN_MACROS) $(foreach vt,R L SL,$(SCAN_BUILD)/cells/$(vt)-*.v) $(SCAN_CELLS)/empty.v > $(SCAN_BUILD)/$*_compile.log 2>&1 \
+	  $(SCAN_MACROS) $(foreach vt,R L SL,$(SCAN_BUILD)/cells/$(vt)-*.v) > $(SCAN_BUILD)/$*_compile.log 2>&1 \
 	  || { grep -v 'Timing checks are not supported\|sorry: ifnone' $(SCAN_BUILD)/$*_compile.log; \
 	       echo "sim-scan: FAIL $* does not compile"; exit 1; }
 	@rm -f $(SCAN_BUILD)/$*_shift.vcd
