@@ -240,7 +240,34 @@ Worst clock pin slew (ps)        61.3         56.0         54.5
 Setup came out 12 ps better than at global route and hold 0.9 ps worse at FF,
 on 32 scan paths into the open-block table (``u_table.block[611]_reg/QN`` to
 ``u_table.block[203]_reg/SI``). The layout picture is
-``rop_slice_route.png``. SIGNOFF_FINAL
+``rop_slice_route.png``.
+
+Whole sign-off run on the final layout
+--------------------------------------
+
+``signoff run signoff/rop_slice.toml --out build/signoff_slice_final -j 10
+--record`` judged the final database and GDS of run 12 in both modes at every
+corner, with extracted parasitics, in 24 minutes. DRC and LVS passed, as did
+lock, placement, structure, grid, design, crossings, equiv, macros, bench,
+coverage, gatesim, mutants and rtl; the size miss stands open. Besides the
+pending rows that the run found nothing under (now removed), it failed on:
+
+.. code-block:: text
+
+   fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and head_data[42] at 40.504 62.391 um
+   fail slew/func/SS: 7 pins over; worst place4847/A 0.3286 ns (at most 0.32), _45123_/A1 0.3215 ns (at most 0.32)
+   fail hold/func/FF: -0.007433 ns (at least 0), u_table.block[611]_reg/QN to u_table.block[203]_reg/SI; 32 of 21014 endpoints miss, by 0.07087 ns in all
+   fail drop/VDD: 0.548 % (at most 0.4), 3.84 mV at u_tile_buffer.g_bank[0].u_sram.u_macro (10.52, 19.44)
+   fail drop/VSS: 0.53157 % (at most 0.4), 3.72 mV at u_tile_buffer.g_bank[4].u_sram.u_macro (124.696, 19.056)
+   figures: ... power_mw=50.437 period_ns=1 setup_slack_ns=0.011315 hold_slack_ns=-0.007433 timed_endpoints=42902 ...
+
+The same hold and slew misses stand in shift, and the same spot fails M4
+spacing. The router had reported no violation there: its last stubborn
+violation, M3 spacing to VSS, stood at (40.3, 61.0) um beside it. Its figures
+are in ``runs/signoff.csv``. The remaining misses need an ECO stage on the
+routed database (hold and slew buffers, the one spot rerouted) and, for the
+drop at the banks in the south corners, a change of the grid; neither was
+started.
 
 The next run should start the detailed route first, on every free core, and
 cut the M2 crowding further before it: the HBxp67 hold cells (4,115 of them,
@@ -253,10 +280,8 @@ picture draws there was not looked into.
 What failed or was not checked
 ------------------------------
 
-- Detailed route has not finished, so fill, the final database, GDS, the
-  per-corner timing on extracted parasitics, the slice's views from its
-  routed database, the routed picture and a sign-off run on a final layout
-  are still to come.
+- The slice's final views (``make slice-final-views``) were being written
+  when this was recorded, and the top has not been timed on them.
 - The routed timing is not known yet. At global route, hold misses of up to
   1.5 ps (run 8) and 6.5 ps (run 10) at FF were left after the repair of that
   stage, and setup missed by 0.7 ps in run 10.

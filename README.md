@@ -50,13 +50,13 @@ not sign-off figures.
 | Throughput | at least 95% of 1.9 fragments a cycle | 1,940 fragments a kcycle (1.02 of the target) | bench `test=workload,seed=1` |
 | Slice bound | plain fragment within 8 cycles | RTL assertion holds in every run; `MAX_WAIT` 39 in the workload | bench |
 | Metadata hit | within 6 cycles | RTL assertion holds in every run | bench |
-| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015; `make check-floorplan` 20 of 20 and 17 of 17 | slice 6, top 8 |
-| Scan shift simulation | passes through every chain on the final netlists | passes on the netlists after the clock tree (slice alone, 16 chains, also with a capture period between two shifts; top of b1d568f with four slices, 72 chains, shift only, 33 minutes); not run on final netlists, which do not exist | `make sim-scan` |
+| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015; `make check-floorplan` 20 of 20 on the slice's final layout and 17 of 17 on the placed top | slice 12, top 8 |
+| Scan shift simulation | passes through every chain on the final netlists | slice: passes on its final netlist (run 12), 16 chains, shift, capture and shift, in 238 s; top: passes on the netlists after the clock tree (b1d568f, four slices, 72 chains, shift only, 33 minutes), and has no final netlist | `make sim-scan` |
 | Routing | slice M1 to M6, top M1 to M7 | slice detailed route with no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top global route 0 overflow after 9 extra rounds, no detailed route | slice 11, top 15 |
-| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | top 7, `make ir-shift` on 6_cts |
+| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); top estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | top 7, `make ir-shift` on 6_cts |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry run of 0cb10c8 |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_grt`, `signoff_top_cts`, CI dry run |
-| Sign-off | SIGNOFF PASS at every level | not reached. Whole runs on the slice's global-route database and the top's tree database pass lock, design, bench, coverage, mutants, gatesim, equiv, rtl, placement, macros and grid at both levels (structure and crossings too at the slice); every other check needs the route and is listed | `signoff_slice_grt`, `signoff_top_cts` |
+| Sign-off | SIGNOFF PASS at every level | not reached. The slice's whole run on its final layout (`build/signoff_slice_final`, recorded in `runs/signoff.csv`) passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; it fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins, and IR drop 0.548% against 0.4%, all listed in `signoff/pending`; size stays open. The top's whole run on its tree database (`signoff_top_cts`) is the latest at the top | slice 12, top 9 |
 
 ## Closed and open
 
@@ -77,8 +77,10 @@ Open:
   slice's detailed route takes about four hours at 10 threads (18,466, 3,008,
   2,272, 111, 6, 5 and 0 violations after its seven passes), so the next run
   of either level starts it first.
-- The slice's hold at FF on the final layout (-7.4 ps on 32 scan paths) and
-  its slew misses, which need an ECO stage on the routed database.
+- The slice's misses on its final layout: hold -7.4 ps at FF on 32 scan
+  paths, 7 to 12 slew pins, one spot of two M4 rule violations, and IR drop
+  0.548% at the south banks against the 0.4% share. The first three need an
+  ECO stage on the routed database, the last a change of the grid.
 - The slice's cell count, 4% over the 1.5 times bar. The open-block table is
   about half of the slice.
 - The top's clock slew (159.1 ps at SS after the tree) and the drift of the
