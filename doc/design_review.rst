@@ -293,5 +293,6 @@ shorter, and a delay of 5 ns or more would also need a longer stop.
 
 With the capture, the slice alone passes on its netlists after placement and
 after the clock tree (slice runs 6 and 7), in about 4 minutes of simulation
-each. The top with four slices compiles but has not been simulated with the
-capture, and no final netlist exists, so case 5 is not closed.
+each, and on its final netlist (slice run 12) in 238 s. The top with four
+slices compiles but has not been simulated with the capture and has no final
+netlist, so case 5 is not closed.
