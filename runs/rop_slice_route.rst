@@ -280,8 +280,11 @@ picture draws there was not looked into.
 What failed or was not checked
 ------------------------------
 
-- The slice's final views (``make slice-final-views``) were being written
-  when this was recorded, and the top has not been timed on them.
+- The slice's final views (``make slice-final-views``, extracted, clock
+  propagated) give a mean insertion of 315.37 ps at SS, 230.23 at TT and
+  181.26 at FF, 25 and 24 ps under the views from the global route
+  (340.74 and 205.12) that the top was built on. The top has not been timed
+  on them.
 - The routed timing is not known yet. At global route, hold misses of up to
   1.5 ps (run 8) and 6.5 ps (run 10) at FF were left after the repair of that
   stage, and setup missed by 0.7 ps in run 10.
