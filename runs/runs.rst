@@ -64,5 +64,7 @@ has no timing figures.
 The whole sign-off runs are recorded with the stage they judged: the slice's
 global-route database (``build/signoff_slice_grt``, run 8's database) in
 ``rop_slice_route`` and the top's tree database (``build/signoff_top_cts``,
-run 9's database) in ``rop_top_cts``. ``runs/signoff.csv`` is not written
-yet, since no level has a final layout to record.
+run 9's database) in ``rop_top_cts``. The slice's whole run on its final layout
+(``build/signoff_slice_final``, slice run 12) is recorded in
+``rop_slice_route``, and ``runs/signoff.csv`` holds its figures, written by
+``signoff run --record``. The top has no final layout to record yet.
