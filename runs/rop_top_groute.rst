@@ -151,7 +151,9 @@ The stage took 70 minutes at 4 threads beside the slice's detailed route.
 What failed or was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No detailed route of the top has run, so there is no GDS and no routed
+- The top's first detailed route, on run 15's database at 4 threads, was
+  stopped at 20% of its first pass (5,234 violations after 7.5 minutes) to
+  free cores for the slice's sign-off run, so there is no GDS and no routed
   figure. Setup (-55.3 ps) and hold (-50.7 ps at FF) are still missed at
   global route, and the hold buffers stand at the 8% limit.
 - The clock slew limit (60 ps at TT) is not met after the tree or at global
