@@ -44,7 +44,7 @@ not sign-off figures.
 | Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 5.01% after the tree (`make check-cells`), 7.99% after global route | slice 10, top 14 and 15 |
 | SLVT | at most 25% of cells | slice 0.01%; top 1.50% after the tree, 2.26% after global route | slice 10, top 14 and 15 |
 | Clock slew | at most 60 ps at typical | slice 56.0 ps at TT on the final layout (61.3 at SS); top 159.1 ps at SS after the tree, on the input stage's pin registers along the south edge | slice 12, top 14 |
-| Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top 23,033 of its own, against 25,500 (passes) | `signoff_slice_grt`, `signoff_top_cts` |
+| Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top 23,033 of its own, against 25,500 (passes) | `signoff_slice_final`, `signoff_top_cts` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
 | `DECOMP_LANES` | 8 or 16 | 16 | |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1,940 fragments a kcycle (1.02 of the target) | bench `test=workload,seed=1` |
@@ -52,10 +52,10 @@ not sign-off figures.
 | Metadata hit | within 6 cycles | RTL assertion holds in every run | bench |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015; `make check-floorplan` 20 of 20 on the slice's final layout and 17 of 17 on the placed top | slice 12, top 8 |
 | Scan shift simulation | passes through every chain on the final netlists | slice: passes on its final netlist (run 12), 16 chains, shift, capture and shift, in 238 s; top: passes on the netlists after the clock tree (b1d568f, four slices, 72 chains, shift only, 33 minutes), and has no final netlist | `make sim-scan` |
-| Routing | slice M1 to M6, top M1 to M7 | slice detailed route with no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top global route 0 overflow after 9 extra rounds, no detailed route | slice 11, top 15 |
-| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); top estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | top 7, `make ir-shift` on 6_cts |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry run of 0cb10c8 |
-| Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_grt`, `signoff_top_cts`, CI dry run |
+| Routing | slice M1 to M6, top M1 to M7 | slice detailed route with no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top global route 0 overflow after 9 extra rounds; its first detailed route was stopped at 20% of its first pass (5,234 violations) | slice 11, top 15 |
+| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); top estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | slice 12 (`signoff_slice_final`), top 7, `make ir-shift` on 6_cts |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
 | Sign-off | SIGNOFF PASS at every level | not reached. The slice's whole run on its final layout (`build/signoff_slice_final`, recorded in `runs/signoff.csv`) passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; it fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins, and IR drop 0.548% against 0.4%, all listed in `signoff/pending`; size stays open. The top's whole run on its tree database (`signoff_top_cts`) is the latest at the top | slice 12, top 9 |
 
 ## Closed and open
@@ -63,7 +63,7 @@ not sign-off figures.
 Closed: the specification and interface notes, the Murphi models (`make
 model`), the RTL of both levels with every bench run passing, coverage and
 mutants at both levels, scan stitching at both levels, the clock trees and
-post-tree repair, the slice's global route, and the project's own scripts
+post-tree repair, the slice's route to GDS, and the project's own scripts
 (`make sim-scan`, `make flat-timing`, `make check-cells`, `make ir-shift`,
 `make sim-reset4`, `make check-floorplan`), each failing on its bad inputs in
 `tests/cases`. The scan simulation now runs shift, capture and shift again
