@@ -98,8 +98,10 @@ result [expr {$logic_count > 0 && $share < $hold_limit}] "hold buffers" \
 result [expr {![llength $not_buffers]}] "hold names" \
   [expr {[llength $not_buffers] ? "named like hold buffers but not buffers: [join [lrange $not_buffers 0 5] {, }]" : "every hold<N> instance is a buffer or delay cell"}]
 
-# The flow's logs give the number inserted. Later repair can remove some, never add any, so
-# the database holds at most that many, and none only if none was inserted.
+# The flow's logs say whether hold repair inserted anything. The database holds hold<N> cells
+# if and only if it did, so that a change in the repair's naming cannot hide them from the share
+# above. The logged number is not compared with the database's: at the top, the tree stage logged
+# 751 (RSZ-0032) where the database then held 2,935 hold<N> cells, so it is not one a cell.
 if {$logs ne ""} {
   set inserted 0
   set found 0
@@ -116,8 +118,8 @@ if {$logs ne ""} {
     close $channel
   }
   if {$found == [llength $logs]} {
-    result [expr {$hold_count <= $inserted && ($hold_count > 0 || $inserted == 0)}] "hold log" \
-      "$inserted inserted by the flow, $hold_count in the database"
+    result [expr {($hold_count > 0) == ($inserted > 0)}] "hold log" \
+      "the flow's logs report $inserted inserted (RSZ-0032), the database holds $hold_count hold<N> cells"
   }
 } else {
   puts "INFO $level: no flow log given, so the hold buffer count is not compared with the flow's"
