@@ -38,7 +38,7 @@ SLICE_ENV = DESIGN=rop_slice BUILD_DIR=$(SLICE) MACROS=fakeram7_128x64
 SLICE_PERIOD = 1000
 OPENROAD_COMMON = flow/common/openroad.tcl flow/common/platform.tcl
 
-.PHONY: slice synth-slice floorplan-slice pdn-slice scan-slice gpl-slice chains-slice place-slice \
+.PHONY: slice synth-slice eco-slice floorplan-slice pdn-slice scan-slice gpl-slice chains-slice place-slice \
   cts-slice grt-slice route-slice final-slice gds-slice sdc-slice ir-slice test-flow-checks
 
 slice: final-slice
@@ -144,8 +144,20 @@ $(SLICE)/7_route.key: $(SLICE)/7_1_global_route.odb FORCE
 $(SLICE)/7_route.odb: $(SLICE)/7_route.key
 	$(call run_stage,7_route,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/route.tcl)
 
+# ECO on the routed slice: parasitics extracted in a session of their own, then one round of
+# slew and hold repair with only the touched nets routed again
+eco-slice: $(SLICE)/7_2_eco.odb
+$(SLICE)/7_route.spef: $(SLICE)/7_route.key $(SLICE)/7_route.odb flow/slice/extract.tcl
+	$(call run_stage,7_extract,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/extract.tcl)
+$(SLICE)/7_2_eco.key: $(SLICE)/7_route.odb $(SLICE)/7_route.spef FORCE
+	@$(STAGE_KEY) $@ $< $(SLICE)/7_route.key flow/slice/eco.tcl $(SLICE_SDC) $(OPENROAD_COMMON) \
+	  -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
+$(SLICE)/7_2_eco.odb: $(SLICE)/7_2_eco.key
+	$(call run_stage,7_2_eco,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) $(OPENROAD) flow/slice/eco.tcl)
+	@cat $(SLICE)/reports/eco_before.txt $(SLICE)/reports/eco_cells.txt
+
 # Fill, then the database, DEF, netlist and parasitics
-$(SLICE)/8_final.key: $(SLICE)/7_route.odb FORCE
+$(SLICE)/8_final.key: $(SLICE)/7_2_eco.odb FORCE
 	@$(STAGE_KEY) $@ $< flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/8_final.odb: $(SLICE)/8_final.key
 	$(call run_stage,8_final,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/final.tcl)

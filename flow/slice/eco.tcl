@@ -1,0 +1,136 @@
+source [file dirname [info script]]/../common/openroad.tcl
+
+# ECO ON THE ROUTED SLICE
+# One round on extracted parasitics: slew repair at SS, hold repair at FF, then only the
+# touched nets are routed again. The first whole sign-off run on the routed slice found pins
+# over the 320 ps slew limit (place4847/A 328.6 ps at SS), hold -7.4 ps at FF on scan paths
+# into u_table, and one M4 spacing miss between head_data[42] and VDD that the router had not
+# reported.
+load_stage_corners $build_dir/7_route.odb {SS FF}
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_route.spef
+}
+set_routing_layers -signal M2-M6 -clock M4-M6
+# The same adjustments as the global route, so that new guides follow the same budget
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M6 0.15
+
+report_into eco_before.txt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# What each net connects and where each cell stands, to find the nets that the repair touches
+set block [ord::get_db_block]
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc cell_signature {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_signature $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_signature $inst]
+}
+
+# REPAIR
+global_route -start_incremental
+set_dont_use [concat $dont_use_cells *_ASAP7_75t_R]
+repair_design -slew_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R}
+unset_dont_use $hold_cells
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_dont_use $hold_cells
+unset_path_exceptions -hold -from [get_ports scan_en]
+
+# Only new and resized cells move: every other cell is locked while the placer legalizes
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $cells_before $name] eq [cell_signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved go, with the net of the M4 spacing miss
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_signature $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    dict set touched $name 1
+  }
+}
+# Net names in the database escape their brackets
+set spacing_net ""
+foreach net [$block getNets] {
+  if {[string map {\\ ""} [$net getName]] eq {head_data[42]}} {
+    set spacing_net [$net getName]
+  }
+}
+if {$spacing_net eq ""} {
+  utl::error FLW 710 "no net head_data\[42\]"
+}
+dict set touched $spacing_net 1
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 711 "net $name is gone"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 712 "[dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 713 "$violations violations after the ECO's detailed routing, see reports/eco_drc.rpt"
+}
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+if {![design_is_routed]} {
+  utl::error FLW 714 "unrouted nets are left"
+}
+global_connect
+check_supplies
+check_scan $scan_flop_cell
+report_cell_mix eco_cells.txt
+write_db $build_dir/7_2_eco.odb
