@@ -20,9 +20,9 @@ TOP_VIEWS = $(SLICE_VIEWS)/rop_slice.lef $(addprefix $(SLICE_VIEWS)/rop_slice_,S
 TOP_ENV = DESIGN=rop_top BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" SLICE_VIEWS=$(SLICE_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views slice-final-views \
-  test-top-checks cts-top groute-top route-top gds-top
+  test-top-checks cts-top groute-top route-top eco-top gds-top
 
-top: place-top ir-floorplan
+top: gds-top $(TOP)/reports/route.png ir-floorplan
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
@@ -32,12 +32,17 @@ ir-floorplan: $(TOP)/reports/ir_floorplan.rpt
 cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
-gds-top: $(TOP)/8_route.gds
+eco-top: $(TOP)/9_eco.odb
+gds-top: $(TOP)/9_eco.gds
 slice-views:
 	$(MAKE) --no-print-directory -B $(TOP_VIEWS)
 slice-final-views: $(SLICE)/8_final.odb
 	$(MAKE) --no-print-directory -B SLICE_VIEWS=$(SLICE_FINAL_VIEWS) SLICE_VIEW_DB=$< SLICE_VIEW_CLOCK=propagated \
 	  $(SLICE_FINAL_VIEWS)/rop_slice.lef $(addprefix $(SLICE_FINAL_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
+	@touch $(SLICE_FINAL_VIEWS)/written
+# The top's ECO stage reads the final views, written again when the slice's final database changes
+$(SLICE_FINAL_VIEWS)/written: $(SLICE)/8_final.odb flow/top/slice_views.tcl flow/top/slice_views.sdc
+	$(MAKE) --no-print-directory slice-final-views
 
 # SYNTHESIS
 $(TOP)/1_synth.key: FORCE
@@ -118,6 +123,18 @@ $(TOP)/8_route.odb: $(TOP)/8_route.key
 	$(call run_stage,8_route,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/route.tcl)
 	@echo "route DRC: $$(grep -c 'violation type' $(TOP)/reports/route_drc.rpt || true) markers"
 
+# ECO on the routed top: parasitics extracted in a session of their own, then one round of
+# repair against the slice's final views, which sign-off reads, with the touched nets routed again
+$(TOP)/8_route.spef: $(TOP)/8_route.key $(TOP)/8_route.odb flow/top/extract.tcl
+	$(call run_stage,8_extract,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/extract.tcl)
+TOP_FINAL_VIEWS = $(SLICE_FINAL_VIEWS)/rop_slice.lef $(addprefix $(SLICE_FINAL_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
+$(TOP)/9_eco.key: $(TOP)/8_route.odb $(TOP)/8_route.spef $(SLICE_FINAL_VIEWS)/written FORCE
+	@$(STAGE_KEY) $@ $< $(TOP)/8_route.key $(TOP_FINAL_VIEWS) flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
+$(TOP)/9_eco.odb: $(TOP)/9_eco.key
+	$(call run_stage,9_eco,$(TOP),env $(TOP_ENV) SLICE_VIEWS=$(SLICE_FINAL_VIEWS) $(OPENROAD) flow/top/eco.tcl)
+	@head -9 $(TOP)/reports/eco_before.rpt
+
 # GDS
 # The slices' layout comes from the slice's own flow. No fakeram has a layout in the kit, the
 # slices' banks included, so those stay empty cells.
@@ -126,15 +143,15 @@ TOP_LEFS = $(filter-out %/fakeram7_128x64.lef,$(KIT_LEFS)) $(addprefix $(FLOW_HO
   $(SLICE_VIEWS)/rop_slice.lef
 TOP_GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds) \
   $(SLICE_GDS)
-$(TOP)/8_route.gds: $(TOP)/8_route.odb flow/common/stream.py $(SLICE_GDS)
+$(TOP)/9_eco.gds: $(TOP)/9_eco.odb flow/common/stream.py $(SLICE_GDS)
 	$(call run_stage,gds,$(TOP),klayout -zz -r flow/common/stream.py \
-	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(TOP)/8_route.def \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(TOP)/9_eco.def \
 	  -rd lefs="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS_FILES)" -rd empty_allowed="$(TOP_MACROS) fakeram7_128x64" \
 	  -rd design=rop_top -rd gds_file=$@)
 
-$(TOP)/reports/route.png: $(TOP)/8_route.odb flow/common/picture.py
+$(TOP)/reports/route.png: $(TOP)/9_eco.odb flow/common/picture.py
 	$(call run_stage,route_picture,$(TOP),klayout -zz -r flow/common/picture.py \
-	  -rd def_file=$(TOP)/8_route.def -rd png=$@ -rd lefs="$(TOP_LEFS)")
+	  -rd def_file=$(TOP)/9_eco.def -rd png=$@ -rd lefs="$(TOP_LEFS)")
 
 # The drop is estimated on the grid at floorplan, with the cells spread by a rough placement
 $(TOP)/ir_floorplan.key: $(TOP)/3_pdn.odb FORCE

@@ -1,0 +1,157 @@
+source [file dirname [info script]]/setup.tcl
+
+# ECO ON THE ROUTED TOP
+# One round on extracted parasitics, with the slice's timing views written from its final
+# layout, which sign-off reads: slew and setup repair at SS, hold repair at FF with the flow's
+# constraints, then only the touched nets are routed again and the rows filled anew.
+load_top_corners $top_build/8_route.odb
+# Wire estimates for the nets that the repair makes, which the extraction does not cover
+set_top_rc
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  read_spef -corner $corner $top_build/8_route.spef
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+report_top_stage eco_before
+
+set block [ord::get_db_block]
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+proc cell_signature {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Fill goes first, so that new cells find room; it comes back after routing
+remove_fillers
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_signature $net]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_signature $inst]
+}
+
+# REPAIR
+global_route -start_incremental
+set_dont_use $dont_use_cells
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_dont_use $hold_cells
+
+# Only new and resized cells move: every other cell is locked while the placer legalizes
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $cells_before $name] eq [cell_signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router can stop with DRT-1231 on a pin beside new cells that has lost its access point,
+# on a net that the repair did not touch (the first run of this stage stopped in its third
+# pass on data_n[50]/D and data_n[69]/SE of the combiner's entry 0). Those nets' wires go as
+# well and the router runs again, at most three times.
+proc destroy_pin_net {block pin_name} {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 495 "no instance for pin $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 496 "wire of [expr {$net eq "NULL" ? "no net" : [$net getName]}] destroyed for $pin_name"
+}
+
+# Wires of every net whose pins changed or moved go
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_signature $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 492 "[dict size $touched] nets touched, $destroyed wires destroyed"
+# Names as the router printed them; the database keeps the escapes
+foreach pin {u_combiner.g_slice\\[0\\].g_entry\\[0\\].data_n\\[50\\]$_DFF_P_/D
+    u_combiner.g_slice\\[0\\].g_entry\\[0\\].data_n\\[69\\]$_DFF_P_/SE} {
+  destroy_pin_net $block $pin
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $top_build/reports/eco_congestion.rpt
+
+# DETAILED ROUTE
+set attempt 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || [incr attempt] > 3} {
+    utl::error FLW 497 "detailed routing failed: $message"
+  }
+  foreach {-> pin} $pins {
+    destroy_pin_net $block $pin
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $top_build/reports/eco_antenna.rpt
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+check_supplies
+
+# OUTPUTS
+# The database and DEF are written before any extraction, which would drop the router's patches
+write_db $top_build/9_eco.odb
+write_def $top_build/9_eco.def
+write_verilog $top_build/9_eco.v
+if {$violations > 0} {
+  utl::error FLW 493 "$violations violations after the ECO's detailed routing, see reports/eco_drc.rpt"
+}
+if {![design_is_routed]} {
+  utl::error FLW 494 "unrouted nets are left"
+}
