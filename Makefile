@@ -145,7 +145,9 @@ $(SLICE)/7_route.odb: $(SLICE)/7_route.key
 	$(call run_stage,7_route,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/route.tcl)
 
 # ECO on the routed slice: parasitics extracted in a session of their own, then one round of
-# slew and hold repair with only the touched nets routed again
+# slew and hold repair with only the touched nets routed again. It stands beside the flow and
+# is not yet part of it: its first run was stopped unfinished, so the final stage fills the
+# detailed route's database.
 eco-slice: $(SLICE)/7_2_eco.odb
 $(SLICE)/7_route.spef: $(SLICE)/7_route.key $(SLICE)/7_route.odb flow/slice/extract.tcl
 	$(call run_stage,7_extract,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/extract.tcl)
@@ -157,7 +159,7 @@ $(SLICE)/7_2_eco.odb: $(SLICE)/7_2_eco.key
 	@cat $(SLICE)/reports/eco_before.txt $(SLICE)/reports/eco_cells.txt
 
 # Fill, then the database, DEF, netlist and parasitics
-$(SLICE)/8_final.key: $(SLICE)/7_2_eco.odb FORCE
+$(SLICE)/8_final.key: $(SLICE)/7_route.odb FORCE
 	@$(STAGE_KEY) $@ $< flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/8_final.odb: $(SLICE)/8_final.key
 	$(call run_stage,8_final,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/final.tcl)

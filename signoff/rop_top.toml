@@ -1,10 +1,10 @@
 include = "signoff/rop_top.limits.toml"
 design = "designs/rop_top.json"
 
-# The routed database after its ECO round, and its GDS. An earlier stage can be judged with
+# The routed database and its GDS. An earlier stage can be judged with
 # -D stage=6_cts, which leaves the layout checks without their files.
 [vars]
-stage = "9_eco"
+stage = "8_route"
 
 [files]
 synth = "build/rop_top/1_synth.v"

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common/openroad.tcl
 
-load_stage $build_dir/7_2_eco.odb
+load_stage $build_dir/7_route.odb
 
 # FILL
 # Every row is filled, as the deck requires. Fill has only rails, so it can

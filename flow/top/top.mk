@@ -33,7 +33,7 @@ cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
 eco-top: $(TOP)/9_eco.odb
-gds-top: $(TOP)/9_eco.gds
+gds-top: $(TOP)/8_route.gds
 slice-views:
 	$(MAKE) --no-print-directory -B $(TOP_VIEWS)
 slice-final-views: $(SLICE)/8_final.odb
@@ -124,7 +124,9 @@ $(TOP)/8_route.odb: $(TOP)/8_route.key
 	@echo "route DRC: $$(grep -c 'violation type' $(TOP)/reports/route_drc.rpt || true) markers"
 
 # ECO on the routed top: parasitics extracted in a session of their own, then one round of
-# repair against the slice's final views, which sign-off reads, with the touched nets routed again
+# repair against the slice's final views, which sign-off reads, with the touched nets routed again.
+# It stands beside the flow and is not part of it: its first full run ended with 650 violations
+# in the spine, so the GDS and sign-off take the detailed route's database.
 $(TOP)/8_route.spef: $(TOP)/8_route.key $(TOP)/8_route.odb flow/top/extract.tcl
 	$(call run_stage,8_extract,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/extract.tcl)
 TOP_FINAL_VIEWS = $(SLICE_FINAL_VIEWS)/rop_slice.lef $(addprefix $(SLICE_FINAL_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
@@ -143,15 +145,15 @@ TOP_LEFS = $(filter-out %/fakeram7_128x64.lef,$(KIT_LEFS)) $(addprefix $(FLOW_HO
   $(SLICE_VIEWS)/rop_slice.lef
 TOP_GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds) \
   $(SLICE_GDS)
-$(TOP)/9_eco.gds: $(TOP)/9_eco.odb flow/common/stream.py $(SLICE_GDS)
+$(TOP)/8_route.gds: $(TOP)/8_route.odb flow/common/stream.py $(SLICE_GDS)
 	$(call run_stage,gds,$(TOP),klayout -zz -r flow/common/stream.py \
-	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(TOP)/9_eco.def \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$(TOP)/8_route.def \
 	  -rd lefs="$(TOP_LEFS)" -rd gds_files="$(TOP_GDS_FILES)" -rd empty_allowed="$(TOP_MACROS) fakeram7_128x64" \
 	  -rd design=rop_top -rd gds_file=$@)
 
-$(TOP)/reports/route.png: $(TOP)/9_eco.odb flow/common/picture.py
+$(TOP)/reports/route.png: $(TOP)/8_route.odb flow/common/picture.py
 	$(call run_stage,route_picture,$(TOP),klayout -zz -r flow/common/picture.py \
-	  -rd def_file=$(TOP)/9_eco.def -rd png=$@ -rd lefs="$(TOP_LEFS)")
+	  -rd def_file=$(TOP)/8_route.def -rd png=$@ -rd lefs="$(TOP_LEFS)")
 
 # The drop is estimated on the grid at floorplan, with the cells spread by a rough placement
 $(TOP)/ir_floorplan.key: $(TOP)/3_pdn.odb FORCE
