@@ -143,7 +143,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # COVERAGE
 # Every scan flop of the level must sit on exactly one chain. A flop kept out on purpose has
-# its SI on its own D net, as the flows leave a flop clocked in another phase group.
+# its SI on its own D net, as the flows leave a flop clocked in another phase group, or on a
+# tie cell, as the top's flow leaves the slices' reset copies so that shift holds them released.
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set flops 0
 set unchained {}
 set left_out {}
@@ -152,7 +161,7 @@ foreach inst [$block getInsts] {
   incr flops
   if {[info exists owner([$inst getName])]} continue
   set si_net [[$inst findITerm SI] getNet]
-  if {$si_net ne "NULL" && $si_net eq [[$inst findITerm D] getNet]} {
+  if {$si_net ne "NULL" && ($si_net eq [[$inst findITerm D] getNet] || [tied_net $si_net])} {
     lappend left_out [$inst getName]
   } else {
     lappend unchained [$inst getName]
@@ -162,7 +171,7 @@ if {[llength $unchained]} {
   fail "[llength $unchained] of $flops scan flops are on no chain: [join [lrange $unchained 0 4] {, }]"
 }
 if {[llength $left_out]} {
-  puts "sim-scan: $level [llength $left_out] scan flops kept out of the chains (SI on D):\
+  puts "sim-scan: $level [llength $left_out] scan flops kept out of the chains (SI on D or tied):\
     [join [lrange $left_out 0 7] {, }][expr {[llength $left_out] > 8 ? ", ..." : ""}]"
 }
 
