@@ -55,3 +55,51 @@ before its fix:
 Not run on a bad input: FLW-0454 (the power session's figure missing from its
 file) and the slice views script, which has no check of its own beyond a
 missing database.
+
+Own scripts on the final databases
+----------------------------------
+
+Run on the slice's final layout (slice run 12) and the routed top (top run
+16), with the scripts as committed with this record and parasitics extracted
+by the scripts themselves.
+
+``make flat-timing`` (both netlists, every slice copy annotated with the
+slice's extracted parasitics, propagated clocks) fails:
+
+.. code-block:: text
+
+   FAIL func SS: setup: WNS -453.4 ps, TNS -12042.5 ps
+   FAIL func SS: setup top to slice: worst slack -453.4 ps at u_slice0/clear_color[25]_reg/D
+   PASS func SS: setup slice to top: worst slack 122.3 ps at u_combiner.g_slice[3].u_pin_gate.u_icg/ENA
+   PASS func SS: hold top to slice: worst slack 165.2 ps at u_slice1/a_data[4]_reg/D
+   FAIL func SS: hold slice to top: worst slack -48.0 ps at u_combiner.g_slice[3].pin_data[247]$_DFF_P_/D
+   FAIL func FF: hold: WNS -44.5 ps, TNS -5672.4 ps
+   FAIL func FF: hold slice to top: worst slack -29.2 ps at u_combiner.g_slice[1].pin_addr[1]$_DFF_P_/D
+   PASS func FF: setup: WNS 52.1 ps, TNS 0.0 ps
+   FAIL shift SS: setup: WNS -453.4 ps, TNS -3260.9 ps
+   FAIL shift SS: scan_en delay: worst 4334.3 ps at u_steering.g_lane[3].a_data_n[116]$_DFF_P_/SE, limit 2000.0 ps, 49269 SE pins, 5 tied
+   FAIL shift FF: hold: WNS -44.5 ps, TNS -1354.5 ps
+   PASS shift FF: hold slice to top: worst slack 9.2 ps at scan_out[32]
+   FAIL shift FF: scan_en delay: worst 2269.2 ps at u_steering.g_lane[3].a_data_n[116]$_DFF_P_/SE, limit 2000.0 ps, 49269 SE pins, 5 tied
+
+The worst setup path runs from a configuration register in the spine
+(``cfg_clear_color[25]``) through one ``INVx6`` that drives the same bit of
+all four slices on a 130 fF net (214 ps slew), into the slice's input delay
+cell (``u_slice0/hold5701``, ``HB4xp67``), which takes 915 ps with the wire
+before it. The top's flow timing on the slice's views reports -64.3 ps at
+worst, so the views do not carry this arc's dependence on the pin's slew as
+the flat netlist does; the cause was not looked into further. The clear color
+registers load only at an idle point after a flush, but no exception covers
+them, and none was added.
+
+``make check-cells`` passes at both levels: slice hold buffers 5.34% (4,115
+cells), SLVT 0.01%; top 7.99% (4,946 cells), SLVT 2.26%. With the logs of the
+stopped ECO stages left out, the flow logged 4,115 hold buffers at the slice
+and 823 at the top (RSZ-0032), which no longer has to match the cell count.
+
+``make sim-scan`` first failed on the routed top: the slices' reset copies
+(``u_clock_reset.g_slice_reset[k].reset_copy_n``) have their SI on tie cells,
+as the top's stitching leaves them so that shift holds each slice's reset
+released, and the chain tracer knew only flops kept out with SI on D. It now
+takes a tied SI as kept out too and lists those flops; ``make
+sim-scan-selftest`` still failed each bad case as expected after the change.

@@ -25,6 +25,7 @@ slice     9     213d4a1         detail route \-        \-        \-        \-   
 slice     10    97e65a9         global route -0.7      -0.7      -6.5      0          \-    10,809   rop_slice_route
 slice     11    97e65a9         detail route \-        \-        \-        \-         0     10,809   rop_slice_route
 slice     12    97e65a9         final        +11.3     0         -7.4      \-         0     10,809   rop_slice_route
+slice     13    97e65a9         ECO          \-        \-        \-        \-         1074  \-       rop_top_route
 top       1-4   before ee25a61  placement    -681 to   see       \-        \-         \-    82,695   rop_top, rop_top_first_place
                                              -151.8    rop_top
 top       5     before d10e456  placement    -96.0     -9,394    \-        \-         \-    82,227   rop_top_place
@@ -38,6 +39,8 @@ top       12    0d21c8a         clock tree   -50.8     -482.9    -3.8      \-   
 top       13    0d21c8a         global route -1,006.7  -955,067  -469.0    0          \-    \-       rop_top_groute
 top       14    d789415         clock tree   -25.6     -124.1    +9.7      \-         \-    \-       rop_top_groute
 top       15    d789415         global route -55.3     -366.4    -50.7     0          \-    \-       rop_top_groute
+top       16    d789415         detail route -64.3     -4,712.5  -45.0     \-         0     \-       rop_top_route
+top       17    85fa0a9         ECO          -17.2     \-        -0.7      \-         650   \-       rop_top_route
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -60,6 +63,14 @@ chains stitched; run 9's area includes the shift mode's hold repair. Slice run 9
 its DRC figure is the violation count after the router's first pass. Top run
 10 is the global route of run 9's database, stopped before its repair, so it
 has no timing figures.
+
+Top run 16 is the detailed route of run 15's database (eight passes, 55
+minutes at 10 threads), timed on its extracted parasitics with the slice's
+final views. Top run 17 is the ECO round on it, whose figures are the repair's
+own at its end, before routing; its router left 650 violations, so the GDS
+and sign-off take run 16. Slice run 13 is the ECO round on run 11's database,
+stopped in its router's second pass; its DRC figure is the count after the
+first.
 
 The whole sign-off runs are recorded with the stage they judged: the slice's
 global-route database (``build/signoff_slice_grt``, run 8's database) in
