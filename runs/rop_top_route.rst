@@ -113,3 +113,48 @@ channels, the south edge's crossbar order, pin sides, signal wires up to M7 and
 8 chains of 1,014 to 1,015 flops (0.10%). ``make check-cells`` passed at both
 levels on the final databases (the top's hold buffers 7.99% of its cell area,
 4,946 cells; SLVT 2.26%).
+
+Whole sign-off run on the final layout
+--------------------------------------
+
+``signoff run signoff/rop_top.toml --out build/signoff_top_final -j 10
+--record`` on run 16's database and GDS, with the slice's final views and GDS
+of slice run 12, started at commit 10b5e5d. The run is slow at this size (the
+placement check alone took 55 minutes with 2.8 million fill cells); these are
+its results as far as it had come when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 124 s
+   PASS  design       14 of 14 items passed, 143 s
+   PASS  structure    7 of 7 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 281 s
+   PASS  bench        16 of 16 items passed, 308 s
+   PASS  coverage     3 of 3 items passed, 397 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  gatesim      24 of 24 items passed, 618 s
+   PASS  rtl          6 of 6 items passed, 635 s
+   PASS  mutants      2 of 2 items passed, 1103 s
+   PASS  placement    4 of 4 items passed, 3278 s
+   FAIL  parasitics   0 of 4 items passed, 3710 s
+           fail SS: 32 of 40140 loaded nets have no or partial parasitics (unrouted or open?): scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 27 more
+   FAIL  electrical   1 of 14 items passed, 3712 s
+           fail slew/func/SS: 713 pins over; worst output460/Y 0.511 ns (at most 0.32), output445/Y 0.4941 ns (at most 0.32)
+           fail capacitance/func/SS: 4 pins over; worst _26362_/Y 27.05 fF (at most 23.04), _26364_/Y 25.08 fF (at most 23.04)
+           fail slew/func/TT: 67 pins over; worst u_steering.g_lane[3].a_data_n[16]$_DFF_P_/D 0.4396 ns (at most 0.32)
+   FAIL  slack        37 of 46 items passed, 3717 s
+           fail setup/func/SS: -0.064318 ns (at least 0), u_meta_cache.g_response[3].data_n[10]$_DFF_P_/QN to u_slice3/meta_rsp_data[10]; 317 of 17886 endpoints miss, by 4.7 ns in all
+           fail hold/func/SS: -0.044998 ns (at least 0), u_input_stage.pin_data[0][116]$_DFF_P_/QN to u_input_stage.g_entry[0].data_n[116]$_DFF_P_/D; 119 of 17881 endpoints miss, by 2.027 ns in all
+           fail hold/func/FF: -0.044504 ns (at least 0), u_combiner.g_slice[0].pin_data[140]$_DFF_P_/QN to u_combiner.g_slice[0].g_entry[0].data_n[140]$_DFF_P_/SI; 308 of 17881 endpoints miss, by 2.092 ns in all
+           fail setup/shift/SS: -0.041047 ns (at least 0), cfg_clear_color[25]$_SDFF_PN0_/QN to u_slice0/cfg_clear_color[25]; 1 of 17952 endpoints miss, by 0.04105 ns in all
+           fail hold/shift/SS: -0.10821 ns (at least 0), scan_in[0] to acc_ack$_SDFFE_PN0P_/SI; 99 of 17952 endpoints miss, by 1.916 ns in all
+   FAIL  corners      11 of 12 items passed, 3720 s
+   PASS  grid         7 of 7 items passed, 5269 s
+
+The corners check failed only on its stale pending row (nothing fails under
+it), which is gone now. Each failing item is a row in ``signoff/pending``; the
+checks the run had not reached stay there as ``run`` rows. The 32 nets
+without parasitics are the top's scan port nets, whose port buffers the
+stitching names ``scan_in[k]_buffer`` and ``scan_out[k]_buffer``; the flow's
+own ECO session read of its SPEF also missed nets of those names (STA-1650).

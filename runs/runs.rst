@@ -78,4 +78,4 @@ global-route database (``build/signoff_slice_grt``, run 8's database) in
 run 9's database) in ``rop_top_cts``. The slice's whole run on its final layout
 (``build/signoff_slice_final``, slice run 12) is recorded in
 ``rop_slice_route``, and ``runs/signoff.csv`` holds its figures, written by
-``signoff run --record``. The top has no final layout to record yet.
+``signoff run --record``. The top's whole run on its final layout (``build/signoff_top_final``, run 16's database) is recorded in ``rop_top_route``; it had not finished when the table was last written, so ``runs/signoff.csv`` has no top row.

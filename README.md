@@ -9,20 +9,25 @@ at 1.0 GHz (SS, 0.63 V, 100 C) as four identical color slices (`rop_slice`,
 hardened once, placed four times) under a top (`rop_top`), with 35 SRAMs, and
 is signed off in functional mode and in staggered scan shift.
 
-![rop_slice after detailed routing](runs/rop_slice_route.png)
+![rop_top after detailed routing](runs/rop_top_route.png)
 
-The picture is one slice after detailed routing and fill: the eight
-tile-buffer banks stand in two columns along the west and east edges with
-their pins turned to the merge datapath between them, and the M5 and M6
-straps of the grid run over the whole block. The top after placement is `runs/rop_top_place.png`.
+The picture is the top after detailed routing and fill (top run 16): the four
+slices in one row along the north edge with 9.94 um channels, the top's logic
+in the band below them, densest under the spine, and the cache's three SRAMs in
+a row at the bottom of the spine. One slice after detailed routing is
+`runs/rop_slice_route.png`: its eight tile-buffer banks stand in two columns
+along the west and east edges with their pins turned to the merge datapath
+between them.
 
 ## Status
 
-The slice is routed with no violation, filled and streamed to GDS (slice run
-12), and a whole sign-off run has judged that final layout. The top is
-synthesized, scanned, placed, clock-tree built and globally routed with no
-overflow, and repaired there, but not yet detail-routed, so it has no GDS and
-no whole run on a final layout. The design is **not signed off**. What is open stands in `signoff/pending` and below.
+Both levels are routed with no violation, filled and streamed to GDS (slice
+run 12, top run 16), and a whole sign-off run has judged each level's final
+layout (`build/signoff_slice_final`, `build/signoff_top_final`, the latter not
+finished at this writing). The design is
+**not signed off**: timing and slew are missed at both levels, IR drop at the slice, and
+ECO rounds on the routed databases did not finish clean. What is open stands
+in `signoff/pending` and below.
 
 **RTL freeze** is declared at commit 97e65a9. Measured outlines: `rop_slice`
 die 135.216 x 136.080 um (53.0% at floorplan); `rop_top` die 583.20 x
@@ -38,61 +43,61 @@ not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +11.3 ps on the final layout with extracted parasitics; top func -25.6 ps after the tree and -55.3 ps after setup repair at global route, on slice views from the slice's global route | slice 12, top 14 and 15 |
-| Hold | met at SS and FF in both modes | slice -7.4 ps at FF on the final layout (32 scan paths into the open-block table); top func +9.7 ps at FF after the tree, -50.7 ps after the hold repair at global route, which stopped short of its margin; boundary top to slice -259 ps at SS in `make flat-timing` on the older tree databases (top balanced to ideal-clock slice views) | slice 12, top 14 and 15, flat-timing on the tree databases |
-| Shift timing | met | top -110.4 ps at SS after the tree, from `u_slice3` to a clock gate of the combiner; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes now give the tester | top 14 |
-| Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 5.01% after the tree (`make check-cells`), 7.99% after global route | slice 10, top 14 and 15 |
-| SLVT | at most 25% of cells | slice 0.01%; top 1.50% after the tree, 2.26% after global route | slice 10, top 14 and 15 |
-| Clock slew | at most 60 ps at typical | slice 56.0 ps at TT on the final layout (61.3 at SS); top 159.1 ps at SS after the tree, on the input stage's pin registers along the south edge | slice 12, top 14 |
-| Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top 23,033 of its own, against 25,500 (passes) | `signoff_slice_final`, `signoff_top_cts` |
+| Setup | met at SS, 5% OCV, 30 ps | slice +11.3 ps on the final layout with extracted parasitics; top -64.3 ps at SS on its routed database with extracted parasitics and the slice's final views (flow constraints); `make flat-timing` on both final databases -453.4 ps at SS from the top's configuration registers into the slices' `clear_color` registers | slice 12, top 16, flat-timing on the final databases |
+| Hold | met at SS and FF in both modes | slice -7.4 ps at FF on the final layout (32 scan paths into the open-block table); top -45.0 ps at FF on its routed database (shift-register pairs in the combiner and cache whose capture clock comes 100 ps and more late); `make flat-timing` -48.0 ps at SS and -44.5 ps at FF, slice to top into the combiner's pin registers | slice 12, top 16, flat-timing on the final databases |
+| Shift timing | met | top, whole run on the routed top: setup -41.0 ps at SS (one endpoint, `cfg_clear_color[25]` into slice 0), hold -108.2 ps at SS from `scan_in[0]` into the first flop of its chain; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes give the tester | top 16 (`signoff_top_final`) |
+| Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 7.99% (4,946 cells) on the final databases (`make check-cells`) | slice 12, top 16 |
+| SLVT | at most 25% of cells | slice 0.01%; top 2.26% on the final databases (`make check-cells`) | slice 12, top 16 |
+| Clock slew | at most 60 ps at typical | slice 56.0 ps at TT on the final layout (61.3 at SS); top 181.4 ps at SS on its routed database, at the combiner's entry registers | slice 12, top 16 |
+| Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top passes the size check on its final layout | `signoff_slice_final`, `signoff_top_final` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
 | `DECOMP_LANES` | 8 or 16 | 16 | |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1,940 fragments a kcycle (1.02 of the target) | bench `test=workload,seed=1` |
 | Slice bound | plain fragment within 8 cycles | RTL assertion holds in every run; `MAX_WAIT` 39 in the workload | bench |
 | Metadata hit | within 6 cycles | RTL assertion holds in every run | bench |
-| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015; `make check-floorplan` 20 of 20 on the slice's final layout and 17 of 17 on the placed top | slice 12, top 8 |
-| Scan shift simulation | passes through every chain on the final netlists | slice: passes on its final netlist (run 12), 16 chains, shift, capture and shift, in 238 s; top: passes on the netlists after the clock tree (b1d568f, four slices, 72 chains, shift only, 33 minutes), and has no final netlist | `make sim-scan` |
-| Routing | slice M1 to M6, top M1 to M7 | slice detailed route with no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top global route 0 overflow after 9 extra rounds; its first detailed route was stopped at 20% of its first pass (5,234 violations) | slice 11, top 15 |
-| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); top estimates only: top 1.94% VDD at floorplan; on the tree databases with estimated activity, slice 0.85% and top 3.07% at the func workload's own power (fails) | slice 12 (`signoff_slice_final`), top 7, `make ir-shift` on 6_cts |
+| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015 (0.10%); `make check-floorplan` 20 of 20 on the slice's final layout and 17 of 17 on the routed top | slice 12, top 16 |
+| Scan shift simulation | passes through every chain on the final netlists | passes at both levels on the final netlists: slice 16 chains (295 s); top with all four slices, 72 chains of 634 to 1,015 flops, shift, capture and shift, `scan_en` probed at 216 flops (2,510 s) | `make sim-scan` on slice run 12 and top run 16 |
+| Routing | slice M1 to M6, top M1 to M7 | slice: no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top: no violation after eight passes (47.5 minutes at 10 threads), signal wires up to M7; the top's ECO round left 650 violations and is not in the chain to GDS | slice 11, top 16 and 17 |
+| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); `make ir-shift` on the final databases: slice in shift 1.24 mV VDD and 1.43 mV VSS (scan VCD, 10.6 mW), at func 5.96 mV VDD (estimated activity, 54.4 mW); top in shift 6.23 mV VDD and 4.24 mV VSS (scan VCD with all four slices, 50.0 mW) | slice 12 (`signoff_slice_final`), `make ir-shift` on slice 12 and top 16 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
-| Sign-off | SIGNOFF PASS at every level | not reached. The slice's whole run on its final layout (`build/signoff_slice_final`, recorded in `runs/signoff.csv`) passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; it fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins, and IR drop 0.548% against 0.4%, all listed in `signoff/pending`; size stays open. The top's whole run on its tree database (`signoff_top_cts`) is the latest at the top | slice 12, top 9 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass; parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) fail; the run had not finished its other checks (DRC, LVS, routing, clocks, power, IR and the rest) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
 
 ## Closed and open
 
 Closed: the specification and interface notes, the Murphi models (`make
 model`), the RTL of both levels with every bench run passing, coverage and
 mutants at both levels, scan stitching at both levels, the clock trees and
-post-tree repair, the slice's route to GDS, and the project's own scripts
-(`make sim-scan`, `make flat-timing`, `make check-cells`, `make ir-shift`,
-`make sim-reset4`, `make check-floorplan`), each failing on its bad inputs in
-`tests/cases`. The scan simulation now runs shift, capture and shift again
-(review case 5) and checks `scan_en` at the flops of every phase group, and
-flat timing measures the worst `scan_en` delay.
+post-tree repair, the route of both levels to GDS with no router violation,
+a whole sign-off run on each level's final layout, and the project's own
+scripts (`make sim-scan`, `make flat-timing`, `make check-cells`, `make
+ir-shift`, `make sim-reset4`, `make check-floorplan`), each failing on its bad
+inputs in `tests/cases`.
 
 Open:
 
-- Detailed routing, fill and GDS of the top, and so its whole sign-off run on
-  a final layout, and the own scripts on final netlists of both levels. The
-  slice's detailed route takes about four hours at 10 threads (18,466, 3,008,
-  2,272, 111, 6, 5 and 0 violations after its seven passes), so the next run
-  of either level starts it first.
-- The slice's misses on its final layout: hold -7.4 ps at FF on 32 scan
-  paths, 7 to 12 slew pins, one spot of two M4 rule violations, and IR drop
-  0.548% at the south banks against the 0.4% share. The first three need an
-  ECO stage on the routed database, the last a change of the grid.
-- The slice's cell count, 4% over the 1.5 times bar. The open-block table is
-  about half of the slice.
-- The top's clock slew (159.1 ps at SS after the tree) and the drift of the
-  slices' clock pins from their insertion between the tree and the global
-  route (+55.5 to +105.9 ps).
-- The top's shift setup, -110.4 ps from slice 3 to the combiner's clock
-  gates.
-- The worst `scan_en` delay, 4,679.7 ps at SS on the tree databases through
-  34 buffers in series, against the scan simulation's 2 ns stand-in (`make
-  flat-timing` fails on it).
-- `make check-cells` counts hold buffers from the flow's logs one a cell, but
-  the top's repair logged 751 for 2,935 cells, so its log check fails.
+- ECO on the routed databases. The top's round (`make eco-top`, top run 17)
+  repaired setup to -17.2 ps and hold to -0.7 ps on the extracted parasitics,
+  but its router left 650 violations in the spine, where the 889 new buffers
+  went, and reroutes most of the top each time (about 35 minutes a try at 10
+  threads). The slice's round (`make eco-slice`) needs about 100 minutes a
+  router pass at 4 threads and was stopped in its second pass. Neither is in
+  the chain to GDS; the next try puts fewer cells into the spine (hold repair
+  at FF only, no slew margin) and runs the slice's at 10 threads.
+- Slice misses on its final layout: hold -7.4 ps at FF on 32 scan paths, 7 to
+  12 slew pins, one spot of two M4 rule violations, IR drop 0.548% at the
+  south banks against the 0.4% share (a change of the grid), and the cell
+  count 4% over the 1.5 times bar.
+- Top timing on its final layout: setup and hold missed (the registers' clock
+  arrivals spread over 273 ps at SS), clock slew 181.4 ps at SS against 60 ps
+  at TT, shift setup from slice 3 to the combiner's clock gates.
+- `make flat-timing` on the final databases: setup -453.4 ps at SS from the
+  top's configuration registers into the slices' `clear_color` registers,
+  which the slice's timing views do not show (a top inverter drives four
+  slices' pins on one 130 fF net, and the slice's input hold buffer then takes
+  915 ps); hold from the slices into the combiner's pin registers.
+- The worst `scan_en` delay through 34 buffers in series at the top, against
+  the scan simulation's 2 ns stand-in.
 
 ## Test command
 
@@ -109,11 +114,15 @@ passed, N failed`. `.ci/run` installs what it needs and calls it. A dry run of
 26 minutes (at 0cb10c8), most of it the top's mutants beside the flow. A
 second one, at d789415 with the scan simulation's capture period and the
 `scan_en` delay check in the self-tests, passed 16 of 16 in 47.5 minutes at
-the lowest priority beside a detailed route on 10 threads.
+the lowest priority beside a detailed route on 10 threads. A third, at
+85fa0a9 (ECO stages added), passed 16 of 16 in 74 minutes at the lowest
+priority beside the two ECO rounds.
 
-Other targets: `make slice` (through GDS) and `make top`, the stages of each
+Other targets: `make slice` and `make top` (each through GDS; the top needs the slice's
+global route and final layout first), the stages of each
 level (`make cts-slice`, `make grt-slice`, `make route-slice`, `make
-final-slice`, `make cts-top`, `make groute-top`, `make route-top`), `make
+final-slice`, `make cts-top`, `make groute-top`, `make route-top`, `make
+gds-top`), the ECO rounds beside the flow (`make eco-slice`, `make eco-top`), `make
 ir-floorplan`, `make model` (the Murphi models, outside CI; needs `rumur`),
 `make check-floorplan`, `make sim-reset4`, `make sim-scan`, `make
 flat-timing`, `make check-cells`, `make ir-shift`.
