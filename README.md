@@ -61,7 +61,7 @@ not sign-off figures.
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); `make ir-shift` on the final databases: slice in shift 1.24 mV VDD and 1.43 mV VSS (scan VCD, 10.6 mW), at func 5.96 mV VDD (estimated activity, 54.4 mW); top in shift 6.23 mV VDD and 4.24 mV VSS (scan VCD with all four slices, 50.0 mW) | slice 12 (`signoff_slice_final`), `make ir-shift` on slice 12 and top 16 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass; parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) fail; the run had not finished its other checks (DRC, LVS, routing, clocks, power, IR and the rest) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass; parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) fail; power and IR stop with an error (the SPEF cannot be matched to the scan port buffers, which the stitching names `scan_in[k]_buffer` with raw brackets); the run had not finished its other checks (DRC, LVS, routing, clocks and the rest) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
 
 ## Closed and open
 
@@ -98,6 +98,11 @@ Open:
   915 ps); hold from the slices into the combiner's pin registers.
 - The worst `scan_en` delay through 34 buffers in series at the top, against
   the scan simulation's 2 ns stand-in.
+- The top's scan port buffers are named `scan_in[k]_buffer` and
+  `scan_out[k]_buffer` by the stitching, brackets unescaped; sign-off's power
+  and IR checks and its parasitics check cannot match the SPEF to them. The
+  fix renames them in `flow/top/stitch.tcl`, which rebuilds the top from
+  placement.
 
 ## Test command
 
