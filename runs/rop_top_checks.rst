@@ -103,3 +103,27 @@ as the top's stitching leaves them so that shift holds each slice's reset
 released, and the chain tracer knew only flops kept out with SI on D. It now
 takes a tied SI as kept out too and lists those flops; ``make
 sim-scan-selftest`` still failed each bad case as expected after the change.
+
+``make ir-shift IR_FUNC_VCD_SLICE=estimate IR_FUNC_VCD_TOP=estimate`` on the
+final databases, with the shift VCDs that ``make sim-scan`` wrote from the
+final netlists (100% of pins) and estimated activity for func, fails every
+share:
+
+.. code-block:: text
+
+   INFO rop_slice shift: 10.57 mW, scaled by 6.431; parasitics extracted; activity rop_slice_shift.vcd scope scan_tb/dut 100.0% of pins
+   INFO rop_slice func: 54.40 mW, scaled by 1.250; parasitics extracted; activity ESTIMATED
+   INFO rop_slice func VDD: worst 5.96 mV, 0.851% at the workload, 1.064% scaled
+   INFO rop_top shift: 49.99 mW, scaled by 6.354; parasitics extracted; activity rop_top_shift.vcd scope scan_tb/dut 100.0% of pins
+   INFO rop_top func: 254.12 mW, scaled by 1.250; parasitics extracted; activity ESTIMATED
+   INFO rop_top func VDD: worst 22.00 mV, 3.143% at the workload, 3.929% scaled; at the slices' pins 22.00 mV, 3.928% scaled
+   FAIL rop_slice VDD share: 1.139% (shift), at most 0.5%
+   FAIL rop_slice VSS share: 1.314% (shift), at most 0.5%
+   FAIL rop_top VDD share: 5.655% (shift), at most 2.5%
+   FAIL rop_top VSS share: 3.849% (shift), at most 2.5%
+   FAIL VDD total: 5.655% (shift: slice 1.139% + top at its pins 3.883%, top cells 5.655%), at most 3.0%
+   FAIL VSS total: 3.994% (shift: slice 1.314% + top at its pins 2.681%, top cells 3.849%), at most 3.0%
+
+The shift drop is scaled to 1.25 times the func power, so the shift map with
+the func workload's total decides every item; the func drop itself (3.143% at
+the top, estimated activity) is over the top's share too.

@@ -58,7 +58,7 @@ not sign-off figures.
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015 (0.10%); `make check-floorplan` 20 of 20 on the slice's final layout and 17 of 17 on the routed top | slice 12, top 16 |
 | Scan shift simulation | passes through every chain on the final netlists | passes at both levels on the final netlists: slice 16 chains (295 s); top with all four slices, 72 chains of 634 to 1,015 flops, shift, capture and shift, `scan_en` probed at 216 flops (2,510 s) | `make sim-scan` on slice run 12 and top run 16 |
 | Routing | slice M1 to M6, top M1 to M7 | slice: no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route; top: no violation after eight passes (47.5 minutes at 10 threads), signal wires up to M7; the top's ECO round left 650 violations and is not in the chain to GDS | slice 11, top 16 and 17 |
-| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout (fails the 0.4% share, at the south banks); `make ir-shift` on the final databases: slice in shift 1.24 mV VDD and 1.43 mV VSS (scan VCD, 10.6 mW), at func 5.96 mV VDD (estimated activity, 54.4 mW); top in shift 6.23 mV VDD and 4.24 mV VSS (scan VCD with all four slices, 50.0 mW) | slice 12 (`signoff_slice_final`), `make ir-shift` on slice 12 and top 16 |
+| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); `make ir-shift` on the final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.1 mW), slice 1.139% VDD and 1.314% VSS, top 5.655% VDD and 3.849% VSS, totals 5.655% and 3.994% against 3.0%; the top's func drop is 3.143% VDD before scaling. The top's sign-off IR check stops with an error (below) | slice 12 (`signoff_slice_final`), `make ir-shift` on slice 12 and top 16 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
 | Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass; parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) fail; power and IR stop with an error (the SPEF cannot be matched to the scan port buffers, which the stitching names `scan_in[k]_buffer` with raw brackets); the run had not finished its other checks (DRC, LVS, routing, clocks and the rest) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
