@@ -121,7 +121,9 @@ second one, at d789415 with the scan simulation's capture period and the
 `scan_en` delay check in the self-tests, passed 16 of 16 in 47.5 minutes at
 the lowest priority beside a detailed route on 10 threads. A third, at
 85fa0a9 (ECO stages added), passed 16 of 16 in 74 minutes at the lowest
-priority beside the two ECO rounds.
+priority beside the two ECO rounds, and a fourth, at 0ae6c46 (the scan
+tracer's tied-SI rule), 16 of 16 in about 27 minutes beside the top's sign-off
+run. Later commits change README, `runs/` and `signoff/pending` only.
 
 Other targets: `make slice` and `make top` (each through GDS; the top needs the slice's
 global route and final layout first), the stages of each
