@@ -152,7 +152,22 @@ its results as far as it had come when this record was written:
    FAIL  corners      11 of 12 items passed, 3720 s
    PASS  grid         7 of 7 items passed, 5269 s
 
-The corners check failed only on its stale pending row (nothing fails under
+Later in the same run:
+
+.. code-block:: text
+
+   OPEN  power        0 of 1 items passed, 5640 s
+           error run: the parasitics do not fit the layout (instance scan_in\[0\]_buffer:A not found)
+   OPEN  ir           0 of 1 items passed, 5640 s
+   FAIL  exceptions   3 of 4 items passed, 7004 s
+   FAIL  clocks       8 of 14 items passed, 7005 s
+           fail port_skew/func/SS/clk: 0.12768 ns (at most 0.05), u_input_stage.pin_data[0][5]$_DFF_P_/CLK at 0.8045, mean 0.9322; 198 of 675 port registers over
+           fail slew/func/TT: 162.34 ps (at most 60), u_combiner.g_slice[0].entry_addr[19]$_DFF_P_/CLK; 45 of 8129 pins over
+   FAIL  constrained  19 of 20 items passed, 7006 s
+   FAIL  sdc          21 of 22 items passed, 7013 s
+
+Exceptions, constrained and sdc failed only on their stale pending rows. The
+corners check failed only on its stale pending row (nothing fails under
 it), which is gone now. Each failing item is a row in ``signoff/pending``; the
 checks the run had not reached stay there as ``run`` rows. The 32 nets
 without parasitics are the top's scan port nets, whose port buffers the

@@ -48,7 +48,7 @@ not sign-off figures.
 | Shift timing | met | top, whole run on the routed top: setup -41.0 ps at SS (one endpoint, `cfg_clear_color[25]` into slice 0), hold -108.2 ps at SS from `scan_in[0]` into the first flop of its chain; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes give the tester | top 16 (`signoff_top_final`) |
 | Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 7.99% (4,946 cells) on the final databases (`make check-cells`) | slice 12, top 16 |
 | SLVT | at most 25% of cells | slice 0.01%; top 2.26% on the final databases (`make check-cells`) | slice 12, top 16 |
-| Clock slew | at most 60 ps at typical | slice 56.0 ps at TT on the final layout (61.3 at SS); top 181.4 ps at SS on its routed database, at the combiner's entry registers | slice 12, top 16 |
+| Clock slew | at most 60 ps at typical | slice 56.0 ps at TT on the final layout (61.3 at SS); top 162.3 ps at TT in the whole run on its final layout (45 of 8,129 pins over), 181.4 ps at SS in the flow, at the combiner's entry registers; the top's port skew is 127.7 ps at SS against 50 ps | slice 12, top 16 (`signoff_top_final`) |
 | Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top passes the size check on its final layout | `signoff_slice_final`, `signoff_top_final` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
 | `DECOMP_LANES` | 8 or 16 | 16 | |
@@ -61,7 +61,7 @@ not sign-off figures.
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); `make ir-shift` on the final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.1 mW), slice 1.139% VDD and 1.314% VSS, top 5.655% VDD and 3.849% VSS, totals 5.655% and 3.994% against 3.0%; the top's func drop is 3.143% VDD before scaling. The top's sign-off IR check stops with an error (below) | slice 12 (`signoff_slice_final`), `make ir-shift` on slice 12 and top 16 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass; parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) fail; power and IR stop with an error (the SPEF cannot be matched to the scan port buffers, which the stitching names `scan_in[k]_buffer` with raw brackets); the run had not finished its other checks (DRC, LVS, routing, clocks and the rest) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement, grid, sdc, constrained and exceptions pass; parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) and clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS) fail; power and IR stop with an error (the SPEF cannot be matched to the scan port buffers, which the stitching names `scan_in[k]_buffer` with raw brackets); the run had not finished its other checks (DRC, LVS, routing, macros, crossings, levels) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
 
 ## Closed and open
 
