@@ -166,7 +166,12 @@ Later in the same run:
    FAIL  constrained  19 of 20 items passed, 7006 s
    FAIL  sdc          21 of 22 items passed, 7013 s
 
+   FAIL  lvs          6 of 8 items passed, 7549 s
+           fail shorts: 1 shorts: VDD to net17238 to net17434 to net17453
+
 Exceptions, constrained and sdc failed only on their stale pending rows. The
+LVS short joins VDD to three signal nets in a layout where the router
+reported no violation; it was not looked into. The
 corners check failed only on its stale pending row (nothing fails under
 it), which is gone now. Each failing item is a row in ``signoff/pending``; the
 checks the run had not reached stay there as ``run`` rows. The 32 nets

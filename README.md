@@ -61,7 +61,7 @@ not sign-off figures.
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); `make ir-shift` on the final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.1 mW), slice 1.139% VDD and 1.314% VSS, top 5.655% VDD and 3.849% VSS, totals 5.655% and 3.994% against 3.0%; the top's func drop is 3.143% VDD before scaling. The top's sign-off IR check stops with an error (below) | slice 12 (`signoff_slice_final`), `make ir-shift` on slice 12 and top 16 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass, and sdc, constrained and exceptions fail only on their stale pending rows (now removed); parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) and clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS) fail; power and IR stop with an error (the SPEF cannot be matched to the scan port buffers, which the stitching names `scan_in[k]_buffer` with raw brackets); the run had not finished its other checks (DRC, LVS, routing, macros, crossings, levels) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice (`build/signoff_slice_final`, recorded in `runs/signoff.csv`): passes DRC, LVS, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants and rtl; fails on 2 routing rules at one spot, hold -7.4 ps at FF on 32 scan paths, 7 to 12 slew pins and IR drop 0.548% against 0.4%; size stays open. Top (`build/signoff_top_final`, on its final layout): lock, size, design, structure, equiv, bench, coverage, gatesim, rtl, mutants, placement and grid pass, and sdc, constrained and exceptions fail only on their stale pending rows (now removed); parasitics (32 scan port nets), electrical (slew and capacitance at every corner), slack (setup -64.3 ps at SS, hold -45.0 ps at SS, -108.2 ps in shift) clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS) and LVS (one short, VDD to three signal nets, where the router reported none) fail; power and IR stop with an error (the SPEF cannot be matched to the scan port buffers, which the stitching names `scan_in[k]_buffer` with raw brackets); the run had not finished its other checks (DRC, routing, macros, crossings, levels) when this was written. Every miss is a row in `signoff/pending` | slice 12, top 16 |
 
 ## Closed and open
 
