@@ -127,3 +127,68 @@ share:
 The shift drop is scaled to 1.25 times the func power, so the shift map with
 the func workload's total decides every item; the func drop itself (3.143% at
 the top, estimated activity) is over the top's share too.
+
+Own scripts on the rebuilt final databases
+------------------------------------------
+
+Run on the rebuilt slice's final layout (slice run 18) and the rebuilt top's
+(top run 25), with the scripts as committed at 1ce6fa2, beside the top's
+whole sign-off run.
+
+``make check-cells`` passes at both levels: slice hold buffers 5.28% (4,067
+cells), SLVT 0.01% (4 cells); top 7.99% (4,946 cells), SLVT 4.74% (1,810 of
+38,152). ``make check-floorplan ROP_SLICE_ODB=build/rop_slice/8_final.odb
+ROP_TOP_ODB=build/rop_top/9_final.odb`` passes 37 of 37 items (slice chains
+634 to 635 flops, top chains 1,014 to 1,015).
+
+``make sim-scan`` passes at both levels: the slice's 16 chains in 280 s; the
+top with all four slices, 72 chains of 634 to 1,015 flops, shift, capture
+and shift, ``scan_en`` probed at 216 flops, in 2,332 s (2.5 GB).
+
+``make flat-timing`` fails as on the earlier build's final databases (slice
+run 12, top run 19: setup -394.4 ps at SS, hold from the slices into the
+combiner -48.1 ps at SS and -29.2 ps at FF):
+
+.. code-block:: text
+
+   FAIL func SS: setup: WNS -395.0 ps, TNS -6259.9 ps
+   FAIL func SS: setup top to slice: worst slack -395.0 ps at u_slice0/clear_color[25]_reg/D
+   FAIL func SS: hold slice to top: worst slack -42.1 ps at u_combiner.g_slice[3].pin_data[247]$_DFF_P_/D
+   FAIL func FF: hold: WNS -44.5 ps, TNS -4209.5 ps
+   PASS func FF: setup top to slice: worst slack 66.8 ps at u_slice0/clear_color[25]_reg/D
+   FAIL func FF: hold slice to top: worst slack -26.5 ps at u_combiner.g_slice[1].pin_addr[1]$_DFF_P_/D
+   FAIL shift SS: scan_en delay: worst 4335.7 ps at u_steering.g_lane[3].a_data_n[116]$_DFF_P_/SE, limit 2000.0 ps, 49269 SE pins, 5 tied
+   FAIL shift FF: scan_en delay: worst 2271.6 ps at u_steering.g_lane[3].a_data_n[116]$_DFF_P_/SE, limit 2000.0 ps, 49269 SE pins, 5 tied
+
+The worst setup path, read again in the same session with input pins shown
+(``report_checks -fields {input_pins slew cap net}``):
+
+.. code-block:: text
+
+     4  130.5   92.7   37.3 1219.1 v _18888_/Y (INVx6_ASAP7_75t_SL)
+                                      cfg_clear_color[121] (net)
+               1221.4  409.8 1628.9 v u_slice0/hold5701/A (HB4xp67_ASAP7_75t_R)
+     1    1.3   97.7  484.2 2113.1 v u_slice0/hold5701/Y (HB4xp67_ASAP7_75t_R)
+
+The top's net from one inverter to the same bit of all four slices reaches
+slice 0's input delay cell, which stands 4 um inside the pin, with 1,221 ps
+of slew after 410 ps of wire, and the delay cell takes 484 ps at that slew.
+The slice's views give ``cfg_clear_color[25]`` a scalar setup constraint
+(-138.4 ps rising) and no slew limit, so neither the top's flow nor its
+sign-off on the views sees the slew or its cost. A slew limit on the views'
+input pins would let the top's repair buffer such nets; it is not made yet.
+
+``make ir-shift IR_FUNC_VCD_SLICE=estimate IR_FUNC_VCD_TOP=estimate`` fails
+every share, within 0.001 points of the earlier build:
+
+.. code-block:: text
+
+   INFO rop_slice func: 54.39 mW, scaled by 1.250; parasitics extracted; activity ESTIMATED
+   INFO rop_top shift VDD: worst 6.24 mV, 0.891% at the workload, 5.664% scaled; at the slices' pins 4.28 mV, 3.881% scaled
+   INFO rop_top func VDD: worst 22.00 mV, 3.143% at the workload, 3.929% scaled; at the slices' pins 21.99 mV, 3.928% scaled
+   FAIL rop_slice VDD share: 1.139% (shift), at most 0.5%
+   FAIL rop_slice VSS share: 1.314% (shift), at most 0.5%
+   FAIL rop_top VDD share: 5.664% (shift), at most 2.5%
+   FAIL rop_top VSS share: 3.849% (shift), at most 2.5%
+   FAIL VDD total: 5.664% (shift: slice 1.139% + top at its pins 3.881%, top cells 5.664%), at most 3.0%
+   FAIL VSS total: 3.993% (shift: slice 1.314% + top at its pins 2.679%, top cells 3.849%), at most 3.0%

@@ -147,3 +147,57 @@ from its report while it ran. The checks that had ended:
 
 Times from the run's start: placement 995 s, slack about 3,600 s, power
 5,331 s, macros 5,579 s, clocks 6,571 s, LVS 7,078 s, IR 7,860 s, DRC 7,968 s.
+
+Whole sign-off run on the rebuild (top run 25)
+----------------------------------------------
+
+The rebuild from the committed flow at 68c12b2 (top runs 20 to 25, slice runs
+14 to 18 in ``runs.rst``) repeated runs 14 to 19 stage for stage. ``signoff
+run signoff/rop_top.toml --record -j 12 --out build/signoff_top_rebuild`` on
+top run 25's database and GDS, with the rebuilt slice's final views and GDS,
+ended after 8,788 s (it shared the machine with the project's own checks
+below for its first hour), and wrote the top's 20 figures to
+``runs/signoff.csv``. Its verdict, from the report:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rop_top (not signed off): 21 passed; failed: routing, drc,
+   levels, record; open: macros, ir, slack, clocks, electrical; not
+   applicable: frozen, antenna, rebuilt, faults
+
+- Pass: lock, size, structure, design, equiv, bench, coverage, gatesim, rtl,
+  mutants, placement, crossings, power, parasitics, corners, grid, LVS,
+  exceptions, constrained, sdc and goals.
+- routing passes 6 of 7 items and fails only on its ``:run`` pending row;
+  record fails only on its ``:run`` row (the figures were written); drc
+  fails on the stale M4.S.1 row (no marker under it with the rebuilt slice)
+  and on V1.M1.EN.1; levels fails on its ``:run`` row and on the slice's
+  last whole run, whose report said FAIL. The four ``:run`` rows and the
+  M4.S.1 row are removed.
+- Open, each under its pending row: setup -43.2 ps at SS (12 of 17,886
+  endpoints); hold -44.8 ps at SS, -40.7 ps at TT and -44.5 ps at FF in
+  both modes on the input stage's and combiner's register pairs; slew at 639
+  pins at SS (worst ``output460/Y`` 510.4 ps), 65 at TT and 77 at FF;
+  capacitance at 4 pins (27.17 to 27.3 fF against 23.04 fF); port skew
+  127.7 ps at SS; clock slew 162.3 ps at TT; the slice's abstract in the
+  database (the global route's); IR 2.912% VDD and 2.008% VSS.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.043245 ns (at least 0), u_combiner.owner[0]$_SDFFE_PN0P_/QN to u_combiner.g_slice[0].g_entry[0].u_entry_gate.u_icg/ENA; 12 of 17886 endpoints miss, by 0.1798 ns in all
+   fail hold/func/SS: -0.04483 ns (at least 0), u_input_stage.pin_data[0][116]$_DFF_P_/QN to u_input_stage.g_entry[0].data_n[116]$_DFF_P_/D; 113 of 17881 endpoints miss, by 1.896 ns in all
+   fail rule/V1.M1.EN.1: 31 of 'Min. enclosure of V1 by M1 on at least two opposite sides : 5nm & 2nm' at (285.04, 128.33) in rop_top, (278.40, 112.20) in rop_top, (292.54, 123.47) in rop_top and 28 more; stock blocks have none
+   note: the deck ran on 354 of the die's 1770 windows; --seed draws others
+   fail drop/VDD: 2.9121 % (at most 2), 20.4 mV at u_slice3 (509.112, 217.437)
+   fail drop/VSS: 2.0084 % (at most 2), 14.1 mV at u_slice0 (73.656, 217.053)
+
+The V1.M1.EN.1 markers were read against run 25's database: 29 lie on the
+``ENA`` pin of an ``ICGx2_ASAP7_75t_R`` clock gate (of the top's 48) and two
+on the ``B`` pin of an ``AND2x4`` cell, each an 18 x 18 nm V1 at the very end
+of the 18 nm wide M1 pin (``ENA`` of ``u_input_stage.g_entry[1]``'s gate runs
+y 128.321 to 128.450 um, the marker 128.322 to 128.340), so M1 does not
+reach past the via at that end. One of the two ``AND2x4`` cells was swapped
+to SLVT by the final stage and the other was SLVT from the route on, so the
+swap is not the cause. The slice has 122 ``ICGx2`` cells and its sampled
+windows showed none; why the top's router took those access points was not
+found.

@@ -136,4 +136,22 @@ electrical, and fails on hold (-6.5 ps at FF, 32 scan paths) and IR drop
 recorded in ``rop_top_route`` and its whole run on run 19's, the final
 layout (``build/signoff_top_9final``), in ``rop_top_final``. Neither ended:
 the second was stopped before its routing and levels checks ended, when the
-machine that held it was replaced, so ``runs/signoff.csv`` has no top row.
+machine that held it was replaced.
+
+The top's whole run on the rebuild, run 25 (``build/signoff_top_rebuild``,
+``-j 12``, 8,788 s), ended and is recorded in ``rop_top_final``, and
+``runs/signoff.csv`` holds its 20 figures. It passes 21 checks, LVS and
+routing among them; setup (-43.2 ps), hold (-44.8 ps), slew, capacitance,
+clock slew, port skew, the slice abstract in the database and IR drop
+(2.912%) stay open under their pending rows, and DRC fails on 31
+V1.M1.EN.1 markers. The slice's whole run was made again on run 18
+(``build/signoff_slice_final2``, ``-j 12``), since the top's levels check
+reads the slice's last verdict, which had come from the rows removed since.
+The project's own scripts on runs 18 and 25 are recorded in
+``rop_top_checks``.
+
+While the top's run began, a third try of the slice's ECO round
+(``flow/slice/eco.tcl`` on a copy of run 17's database, 3 threads) inserted
+474 hold cells at FF (a 5 ps margin) and was stopped after about 25
+minutes, in its router's pin access, to leave the cores to sign-off; it
+wrote no database.

@@ -17,3 +17,23 @@ rop_slice,setup_slack_ns,0.010265
 rop_slice,synth_cells,44697
 rop_slice,timed_endpoints,42902
 rop_slice,wire_length_um,378068
+rop_top,bench_cycles,8697
+rop_top,bench_decomp_lanes,16
+rop_top,bench_fragments_per_kcycle,1940
+rop_top,bench_max_wait,39
+rop_top,bench_window_end_ns,6599
+rop_top,bench_window_start_ns,929
+rop_top,cell_area_um2,6309.92
+rop_top,core_area_um2,168176
+rop_top,die_area_um2,170061
+rop_top,excepted_endpoints,490
+rop_top,exceptions,14
+rop_top,hold_slack_ns,-0.04483
+rop_top,max_delays_ns,1
+rop_top,period_ns,1
+rop_top,power_mw,232.037
+rop_top,setup_slack_ns,-0.043245
+rop_top,synth_cells,23033
+rop_top,throughput_ratio,0.97
+rop_top,timed_endpoints,36686
+rop_top,wire_length_um,1.04063e+06

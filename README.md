@@ -12,7 +12,8 @@ is signed off in functional mode and in staggered scan shift.
 ![rop_top, final layout](runs/rop_top_final.png)
 
 The picture is the top's final layout (top run 19: the detailed route of run
-16 with its final stages, `9_1_fix` and `9_final`): the four
+16 with its final stages, `9_1_fix` and `9_final`; top run 25 of the rebuild
+repeats it): the four
 slices in one row along the north edge with 9.94 um channels, the top's logic
 in the band below them, densest under the spine, and the cache's three SRAMs in
 a row at the bottom of the spine. One slice after detailed routing is
@@ -22,22 +23,19 @@ between them.
 
 ## Status
 
-Both levels are routed with no violation, filled and streamed to GDS (slice
-run 12, top run 19), and a whole sign-off run has judged each level's final
-layout (`build/signoff_slice_final`; `build/signoff_top_9final`, which was
-stopped before its routing and levels checks ended, when the machine that held
-it and every build result was replaced). The design is **not signed off**:
-timing, slew and IR drop are missed at both levels, and ECO rounds on the
-routed databases did not finish clean. What is open stands in
-`signoff/pending` and below. The build results are being made again from
-the committed flow at 68c12b2: so far each stage has repeated its earlier
-figures (slice runs 14 to 16, top runs 20 to 23 in `runs/runs.rst`, the
-top's detailed route violation for violation). The rebuilt slice is
-routed, filled and streamed (slice runs 17 and 18) and judged by a whole
-sign-off run (`build/signoff_slice_rebuild`); the top's final stages on it
-have run (top runs 24 and 25: setup -43.2 ps and hold -44.8 ps at SS in the
-stage's own report, as on run 19) and its GDS is streamed (`make
-gds-top`, 67 s); its whole sign-off run is still to come.
+Both levels are built from the committed flow at 68c12b2 (slice runs 14 to
+18, top runs 20 to 25 in `runs/runs.rst`), routed with no router violation,
+filled and streamed to GDS, and each level's final layout is judged by a
+whole sign-off run that ended: the slice's (`build/signoff_slice_final2`,
+slice run 18) and the top's (`build/signoff_top_rebuild`, top run 25, 8,788
+s), both with `--record` into `runs/signoff.csv`. The design is **not signed
+off**: setup, hold, slew, capacitance, clock slew, port skew, IR drop and
+one DRC rule (V1.M1.EN.1) are missed at the top, hold, IR drop and the cell
+count at the slice, and ECO rounds on the routed databases
+did not finish clean. Every miss is a row in `signoff/pending` with its
+figure, and the open items stand below. The rebuild repeated the earlier
+build (slice run 12, top run 19) stage for stage, the top's detailed route
+violation for violation.
 
 **RTL freeze** is declared at commit 97e65a9. Measured outlines: `rop_slice`
 die 135.216 x 136.080 um (53.0% at floorplan); `rop_top` die 583.20 x
@@ -53,25 +51,25 @@ not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +10.3 ps on the rebuilt final layout with extracted parasitics (+11.3 ps on run 12); top -43.2 ps at SS in the whole run on its final layout (12 of 17,886 endpoints; -64.3 ps at 317 endpoints before the final stage's SLVT swap); `make flat-timing` on both final databases -394.4 ps at SS from the top's configuration registers into the slices' `clear_color` registers | slice 18, top 19 (`signoff_top_9final`), flat-timing on slice 12 and top 19 |
-| Hold | met at SS and FF in both modes | slice -6.5 ps at FF on the rebuilt final layout in sign-off (32 scan paths in the open-block table; -7.4 ps on run 12); top -45.0 ps at SS, -40.7 ps at TT and -44.6 ps at FF in the whole run on its final layout (shift-register pairs in the input stage and combiner whose capture clock comes 100 ps and more late); `make flat-timing` -48.1 ps at SS and -29.2 ps at FF, slice to top into the combiner's pin registers | slice 18 (`signoff_slice_rebuild`) and 12, top 19 (`signoff_top_9final`), flat-timing on slice 12 and top 19 |
-| Shift timing | met | top, whole run on its final layout: setup met; hold -45.0 ps at SS on the same register pairs as in func (the scan port paths, -108.2 ps in the run on top run 16, meet since the port buffers' parasitics are read); `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes give the tester | top 19 (`signoff_top_9final`) |
-| Hold buffers | under 8% of cell area | slice 5.34% (4,115 delay cells); top 7.99% (4,946 cells) on the final databases (`make check-cells`) | slice 12, top 19 |
-| SLVT | at most 25% of cells | slice 0.01%; top 4.73% (1,805 of 38,152 cells, 941 of them from the final stage's swap) on the final databases (`make check-cells`) | slice 12, top 19 |
-| Clock slew | at most 60 ps at typical | slice 39.3 ps at TT on the rebuilt final layout (46.8 at SS; run 12 read 56.0 at TT); top 162.3 ps at TT in the whole run on its final layout (45 of 8,129 pins over), 181.4 ps at SS in the flow, at the combiner's entry registers; the top's port skew is 127.7 ps at SS against 50 ps | slice 18 and 12, top 19 (`signoff_top_9final`) |
-| Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top passes the size check on its final layout | `signoff_slice_final`, `signoff_top_9final` |
+| Setup | met at SS, 5% OCV, 30 ps | slice +10.3 ps on the rebuilt final layout with extracted parasitics (+11.3 ps on run 12); top -43.2 ps at SS in the whole run on its final layout (12 of 17,886 endpoints; -58.0 ps before the final stage's SLVT swap); `make flat-timing` on both final databases -395.0 ps at SS from the top's configuration registers into the slices' `clear_color` registers (one inverter drives four slices' pins; 1,221 ps of slew at slice 0's input delay cell, which the slice's views, with a scalar setup constraint and no slew limit, do not show) | slice 18, top 25 (`signoff_top_rebuild`), flat-timing on slice 18 and top 25 |
+| Hold | met at SS and FF in both modes | slice -6.5 ps at FF on the rebuilt final layout in sign-off (32 scan paths in the open-block table; -7.4 ps on run 12); top -44.8 ps at SS, -40.7 ps at TT and -44.5 ps at FF in the whole run on its final layout (shift-register pairs in the input stage and combiner whose capture clock comes 100 ps and more late); `make flat-timing` -42.1 ps at SS and -26.5 ps at FF, slice to top into the combiner's pin registers | slice 18, top 25 (`signoff_top_rebuild`), flat-timing on slice 18 and top 25 |
+| Shift timing | met | top, whole run on its final layout: setup met; hold -44.8 ps at SS on the same register pairs as in func; `rst_n` is held high in shift and the APB budget is 2 ns of the 5 ns period, as the integration notes give the tester; `make flat-timing`: worst `scan_en` delay 4,335.7 ps at SS through the buffers in series, against the scan simulation's 2 ns stand-in | top 25 (`signoff_top_rebuild`) |
+| Hold buffers | under 8% of cell area | slice 5.28% (4,067 delay cells); top 7.99% (4,946 cells) on the rebuilt final databases (`make check-cells`) | slice 18, top 25 |
+| SLVT | at most 25% of cells | slice 0.01%; top 4.74% (1,810 of 38,152 cells, 946 of them from the final stage's swap) on the rebuilt final databases (`make check-cells`) | slice 18, top 25 |
+| Clock slew | at most 60 ps at typical | slice 39.3 ps at TT on the rebuilt final layout (46.8 at SS; run 12 read 56.0 at TT); top 162.3 ps at TT in the whole run on its final layout (45 of 8,129 pins over), at the combiner's entry registers; the top's port skew is 127.7 ps at SS against 50 ps | slice 18, top 25 (`signoff_top_rebuild`) |
+| Cells | about 121,000 (26,000 a slice, 17,000 top), at most 1.5 times | slice 40,721 after synthesis, buffers and ties aside, against 39,000 (fails); top passes the size check on its final layout | `signoff_slice_final2`, `signoff_top_rebuild` |
 | SRAMs | 35 | 35: 8 `fakeram7_128x64` a slice, 1 `fakeram7_256x34` and 2 `fakeram_256x64` at the top | |
 | `DECOMP_LANES` | 8 or 16 | 16 | |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1,940 fragments a kcycle (1.02 of the target) | bench `test=workload,seed=1` |
 | Slice bound | plain fragment within 8 cycles | RTL assertion holds in every run; `MAX_WAIT` 39 in the workload | bench |
 | Metadata hit | within 6 cycles | RTL assertion holds in every run | bench |
-| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015 (0.10%); `make check-floorplan` 20 of 20 on the slice's final layout and 17 of 17 on the top's final layout | slice 12, top 19 |
-| Scan shift simulation | passes through every chain on the final netlists | passes at both levels on the final netlists: slice 16 chains (295 s); top with all four slices, 72 chains of 634 to 1,015 flops, shift, capture and shift, `scan_en` probed at 216 flops (2,379 s) | `make sim-scan` on slice run 12 and top run 19 |
-| Routing | slice M1 to M6, top M1 to M7 | slice: no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route, and after eight in the rebuild (3 hours 58 minutes, slice run 17); top: no violation after eight passes (47.5 minutes at 10 threads), signal wires up to M7, then the final stage routed again the 89 nets that ran over the slices' east strips (0 violations after four passes, 28 minutes at 12 threads); the top's ECO round left 650 violations and is not in the chain to GDS | slice 11 and 17, top 16, 17 and 18 |
-| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); top 2.913% VDD and 2.009% VSS in sign-off on its final layout (fails the 2.0% share, in slices 3 and 0); `make ir-shift` on the final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.2 mW), slice 1.139% VDD and 1.314% VSS, top 5.663% VDD and 3.848% VSS, totals 5.663% and 3.994% against 3.0%; the top's func drop is 3.143% VDD before scaling | slice 12 (`signoff_slice_final`), top 19 (`signoff_top_9final`), `make ir-shift` on slice 12 and top 19 |
+| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 chains of 634 to 635 flops (0.16%); top 8 of 1,014 to 1,015 (0.10%); `make check-floorplan` 37 of 37 on both rebuilt final layouts | slice 18, top 25 |
+| Scan shift simulation | passes through every chain on the final netlists | passes at both levels on the rebuilt final netlists: slice 16 chains (280 s); top with all four slices, 72 chains of 634 to 1,015 flops, shift, capture and shift, `scan_en` probed at 216 flops (2,332 s) | `make sim-scan` on slice run 18 and top run 25 |
+| Routing | slice M1 to M6, top M1 to M7 | slice: no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route, and after eight in the rebuild (3 hours 58 minutes, slice run 17); top: no violation after eight passes (47.5 minutes at 10 threads), signal wires up to M7, then the final stage routed again the 89 nets that ran over the slices' east strips (0 violations after four passes, 28 minutes at 12 threads); the top's ECO round left 650 violations and is not in the chain to GDS; the rebuild repeated the top's route and final stages (top runs 23 and 24), and sign-off's routing check passes on both rebuilt final layouts | slice 11 and 17, top 16, 17, 18, 23 and 24; `signoff_slice_final2`, `signoff_top_rebuild` |
+| IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); top 2.912% VDD and 2.008% VSS in sign-off on its final layout (fails the 2.0% share, in slices 3 and 0); `make ir-shift` on the rebuilt final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.2 mW), slice 1.139% VDD and 1.314% VSS, top 5.664% VDD and 3.849% VSS, totals 5.664% and 3.993% against 3.0%; the top's func drop is 3.143% VDD before scaling | slice 18, top 25 (`signoff_top_rebuild`), `make ir-shift` on slice 18 and top 25 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice, rebuilt final layout (`build/signoff_slice_rebuild`, slice run 18, recorded in `runs/signoff.csv`): passes DRC (on a sample of 40 of 196 windows), LVS, routing, electrical, lock, placement, structure, grid, design, crossings, equiv, macros, bench, coverage, gatesim, mutants, power, clocks, sdc, constrained, exceptions and rtl; fails on hold -6.5 ps at FF on 32 scan paths and IR drop 0.548% against 0.4%, with size open (its verdict, FAIL, came from the routing and slew rows of run 12 that nothing failed under any longer; they are removed) (run 12, `build/signoff_slice_final`, also failed on 2 routing rules at one spot and 7 to 12 slew pins). Top (`build/signoff_top_9final`, on its final layout, stopped before routing, levels and the record ended): lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, grid, placement, corners, constrained, sdc, parasitics, power, crossings and LVS pass (or fail only on stale pending rows, since removed); slack (setup -43.2 ps at SS, hold -45.0 ps at SS in both modes), electrical (slew at 640 pins at SS, capacitance at 4 pins), clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS), macros (the slice abstract in the database is the global route's), IR (2.913% VDD, 2.009% VSS) and DRC (M4.S.1 at slice 2's known spot, V1.M1.EN.1 at 31 markers in the spine) fail. Every miss is a row in `signoff/pending`; `runs/rop_top_final.rst` gives the run | slice 12, top 19 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice, rebuilt final layout (`build/signoff_slice_final2`, slice run 18, recorded in `runs/signoff.csv`): `SIGNOFF OPEN`, 24 checks pass, DRC (on a sample of 40 of 196 windows), LVS, routing and electrical among them; open under their pending rows: hold -6.5 ps at FF on 32 scan paths, IR drop 0.548% against 0.4%, and size (the same figures as the first run on run 18, `build/signoff_slice_rebuild`). Top, rebuilt final layout (`build/signoff_top_rebuild`, top run 25, 8,788 s, recorded): `SIGNOFF FAIL`, 21 checks pass, LVS among them, and routing passes every item but its stale pending row; open under their rows: slack (setup -43.2 ps at SS, hold -44.8 ps at SS in both modes), electrical (slew at 639 pins at SS, capacitance at 4), clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS), macros (the slice abstract in the database is the global route's), IR (2.912% VDD, 2.008% VSS); DRC fails on V1.M1.EN.1 (31 markers at the ends of M1 pins in the spine, on a sample of 354 of 1,770 windows); levels, routing and record failed only on pending rows that nothing failed under any longer (removed since; levels now reads the slice's verdict as open). `runs/rop_top_final.rst` gives the run | slice 18, top 25 |
 
 ## Closed and open
 
@@ -99,24 +97,26 @@ Open:
   share (a change of the grid), and the cell count 4% over the 1.5 times
   bar. The slew pins and the M4 spot of run 12 are gone in the rebuild; the
   top's runs 18 to 19 and their sign-off run were made on run 12.
-- Top on its final layout (top run 19): setup -43.2 ps at 12 endpoints that
-  the final stage's SLVT swap could not mend, hold -45.0 ps (the registers'
-  clock arrivals spread over 273 ps at SS), clock slew 162.3 ps at TT against
-  60 ps and port skew 127.7 ps at SS against 50 ps (a new clock tree), slew at
-  640 pins (a routed ECO), IR drop 2.913% against the 2.0% share (a change of
-  the grid), and 31 V1.M1.EN.1 markers in the spine that were not looked into.
-- The whole sign-off run on the top's final layout did not reach the end of
-  its routing and levels checks and wrote no record; it needs the databases
-  built again.
+- Top on its final layout (top run 25, as run 19): setup -43.2 ps at 12
+  endpoints that the final stage's SLVT swap could not mend, hold -44.8 ps
+  (the registers' clock arrivals spread over 273 ps at SS), clock slew 162.3
+  ps at TT against 60 ps and port skew 127.7 ps at SS against 50 ps (a new
+  clock tree), slew at 639 pins and capacitance at 4 (a routed ECO), IR drop
+  2.912% against the 2.0% share (a change of the grid), the slice abstract in
+  the database (the global route's), and 31 V1.M1.EN.1 markers: V1 vias at
+  the very end of 18 nm M1 pins, 29 of them on clock gates' `ENA` pins, for
+  which the router's choice of access point was not explained.
 - `make ir-floorplan` stops on the top's share: 2.16% VDD at slice 3's
   middle on the rebuilt floorplan, where its first run gave 1.67%; the cause
   of the rise was not found (`runs/rop_top_ir_floorplan.rst`). `make top`
   stops there after the GDS.
-- `make flat-timing` on the final databases: setup -394.4 ps at SS from the
-  top's configuration registers into the slices' `clear_color` registers,
-  which the slice's timing views do not show (a top inverter drives four
-  slices' pins on one 130 fF net, and the slice's input delay cell then takes
-  over 900 ps); hold from the slices into the combiner's pin registers.
+- `make flat-timing` on the rebuilt final databases: setup -395.0 ps at SS
+  from the top's configuration registers into the slices' `clear_color`
+  registers. One top inverter drives four slices' pins on one 130 fF net,
+  whose slew at slice 0's input delay cell is 1,221 ps; the slice's views
+  give the pin a scalar setup constraint and no slew limit, so the top's
+  flow and sign-off do not see it. Hold from the slices into the combiner's
+  pin registers (-42.1 ps at SS).
 - The worst `scan_en` delay through 34 buffers in series at the top, against
   the scan simulation's 2 ns stand-in.
 - Causes that the top's final stages mend on the routed database and that a
