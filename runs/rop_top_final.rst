@@ -198,6 +198,14 @@ of the 18 nm wide M1 pin (``ENA`` of ``u_input_stage.g_entry[1]``'s gate runs
 y 128.321 to 128.450 um, the marker 128.322 to 128.340), so M1 does not
 reach past the via at that end. One of the two ``AND2x4`` cells was swapped
 to SLVT by the final stage and the other was SLVT from the route on, so the
-swap is not the cause. The slice has 122 ``ICGx2`` cells and its sampled
-windows showed none; why the top's router took those access points was not
-found.
+swap is not the cause. The via at every one of the 31 markers is
+``via1_2_3348_18_1_1_5400_5400``, a single-cut via that the grid generated
+for its M1 to M2 rail connections (``add_pdn_connect -layers {M1 M2}
+-cut_pitch 5.4`` in ``flow/top/pdn.tcl``), and the top's router took the
+same via for 14,042 signal connections; at the end of an 18 nm pin its M1
+leaves the cut unenclosed. The slice's grid connects its rails with
+multi-cut arrays, and its router used only the kit's ``VIA12``, whose M1
+reaches past the cut (a search of both databases' signal wires with
+OpenROAD's Python, run on run 25 and slice run 18). The fix is in the top's
+grid (the kit's via for the rail connections, or the router kept off the
+generated one) and needs the top routed again; it is not made yet.

@@ -69,7 +69,7 @@ not sign-off figures.
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); top 2.912% VDD and 2.008% VSS in sign-off on its final layout (fails the 2.0% share, in slices 3 and 0); `make ir-shift` on the rebuilt final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.2 mW), slice 1.139% VDD and 1.314% VSS, top 5.664% VDD and 3.849% VSS, totals 5.664% and 3.993% against 3.0%; the top's func drop is 3.143% VDD before scaling | slice 18, top 25 (`signoff_top_rebuild`), `make ir-shift` on slice 18 and top 25 |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
-| Sign-off | SIGNOFF PASS at every level | not reached. Slice, rebuilt final layout (`build/signoff_slice_final2`, slice run 18, recorded in `runs/signoff.csv`): `SIGNOFF OPEN`, 24 checks pass, DRC (on a sample of 40 of 196 windows), LVS, routing and electrical among them; open under their pending rows: hold -6.5 ps at FF on 32 scan paths, IR drop 0.548% against 0.4%, and size (the same figures as the first run on run 18, `build/signoff_slice_rebuild`). Top, rebuilt final layout (`build/signoff_top_rebuild`, top run 25, 8,788 s, recorded): `SIGNOFF FAIL`, 21 checks pass, LVS among them, and routing passes every item but its stale pending row; open under their rows: slack (setup -43.2 ps at SS, hold -44.8 ps at SS in both modes), electrical (slew at 639 pins at SS, capacitance at 4), clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS), macros (the slice abstract in the database is the global route's), IR (2.912% VDD, 2.008% VSS); DRC fails on V1.M1.EN.1 (31 markers at the ends of M1 pins in the spine, on a sample of 354 of 1,770 windows); levels, routing and record failed only on pending rows that nothing failed under any longer (removed since; levels now reads the slice's verdict as open). `runs/rop_top_final.rst` gives the run | slice 18, top 25 |
+| Sign-off | SIGNOFF PASS at every level | not reached. Slice, rebuilt final layout (`build/signoff_slice_final2`, slice run 18, recorded in `runs/signoff.csv`): `SIGNOFF OPEN`, 24 checks pass, DRC (on a sample of 40 of 196 windows), LVS, routing and electrical among them; open under their pending rows: hold -6.5 ps at FF on 32 scan paths, IR drop 0.548% against 0.4%, and size (the same figures as the first run on run 18, `build/signoff_slice_rebuild`). Top, rebuilt final layout (`build/signoff_top_rebuild`, top run 25, 8,788 s, recorded): `SIGNOFF FAIL`, 21 checks pass, LVS among them, and routing passes every item but its stale pending row; open under their rows: slack (setup -43.2 ps at SS, hold -44.8 ps at SS in both modes), electrical (slew at 639 pins at SS, capacitance at 4), clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS), macros (the slice abstract in the database is the global route's), IR (2.912% VDD, 2.008% VSS); DRC fails on V1.M1.EN.1 (31 markers in the spine, each a grid via that the router took for a signal at the end of an M1 pin, on a sample of 354 of 1,770 windows); levels, routing and record failed only on pending rows that nothing failed under any longer (removed since; levels now reads the slice's verdict as open). `runs/rop_top_final.rst` gives the run | slice 18, top 25 |
 
 ## Closed and open
 
@@ -103,9 +103,12 @@ Open:
   ps at TT against 60 ps and port skew 127.7 ps at SS against 50 ps (a new
   clock tree), slew at 639 pins and capacitance at 4 (a routed ECO), IR drop
   2.912% against the 2.0% share (a change of the grid), the slice abstract in
-  the database (the global route's), and 31 V1.M1.EN.1 markers: V1 vias at
-  the very end of 18 nm M1 pins, 29 of them on clock gates' `ENA` pins, for
-  which the router's choice of access point was not explained.
+  the database (the global route's), and 31 V1.M1.EN.1 markers: each the
+  cut of the grid's generated single-cut rail via (`add_pdn_connect` M1 to
+  M2 at a 5.4 um cut pitch), which the top's router also took for 14,042
+  signal connections, at the very end of an 18 nm M1 pin (29 on clock gates'
+  `ENA` pins); the slice's router used only the kit's `VIA12`. The fix is in
+  the top's grid and needs a new route.
 - `make ir-floorplan` stops on the top's share: 2.16% VDD at slice 3's
   middle on the rebuilt floorplan, where its first run gave 1.67%; the cause
   of the rise was not found (`runs/rop_top_ir_floorplan.rst`). `make top`
