@@ -153,7 +153,9 @@ tracer's tied-SI rule), 16 of 16 in about 27 minutes beside the top's sign-off
 run. A fifth, at f7108b6 (the top's final stages), passed 16 of 16 in about
 35 minutes at the lowest priority beside the top's sign-off run, and a
 sixth, at de9b197 (the stitching's port buffer names), 16 of 16 in 36
-minutes beside the slice's flow.
+minutes beside the slice's flow. A seventh, at 25669c2 (the pending list of
+the top's whole run on the rebuild), passed 16 of 16 in 2,266 s with
+nothing beside it.
 
 Other targets: `make slice` and `make top` (each through GDS; the top needs the slice's
 global route and final layout first, and `make top` ends with `make
