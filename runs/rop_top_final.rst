@@ -207,5 +207,10 @@ leaves the cut unenclosed. The slice's grid connects its rails with
 multi-cut arrays, and its router used only the kit's ``VIA12``, whose M1
 reaches past the cut (a search of both databases' signal wires with
 OpenROAD's Python, run on run 25 and slice run 18). The fix is in the top's
-grid (the kit's via for the rail connections, or the router kept off the
-generated one) and needs the top routed again; it is not made yet.
+grid and needs the top routed again; it is not made yet. The kit's via
+alone does not serve: the grid stage run on the rebuilt floorplan in a
+scratch folder with ``-fixed_vias VIA12`` on that connection placed no rail
+via at all (PDN-0110 on every rail, then PSM-0069 on VDD), since
+``VIA12``'s enclosure does not fit the 18 nm rails. A continuous array, as in
+the slice, or a generated via that the router does not take remain to be
+tried.

@@ -108,7 +108,8 @@ Open:
   M2 at a 5.4 um cut pitch), which the top's router also took for 14,042
   signal connections, at the very end of an 18 nm M1 pin (29 on clock gates'
   `ENA` pins); the slice's router used only the kit's `VIA12`. The fix is in
-  the top's grid and needs a new route.
+  the top's grid and needs a new route; `VIA12` itself does not fit the 18
+  nm rails (tried on the floorplan, `runs/rop_top_final.rst`).
 - `make ir-floorplan` stops on the top's share: 2.16% VDD at slice 3's
   middle on the rebuilt floorplan, where its first run gave 1.67%; the cause
   of the rise was not found (`runs/rop_top_ir_floorplan.rst`). `make top`
