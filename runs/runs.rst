@@ -53,7 +53,7 @@ top       21    68c12b2         clock tree   -25.6     -124.1    +9.7      \-   
 top       22    68c12b2         global route -55.3     -366.4    -50.7     0          \-    \-       runs.rst
 top       23    68c12b2         detail route \-        \-        \-        \-         0     \-       runs.rst
 top       24    68c12b2         route fix    -58.0     -4,632.2  -44.8     \-         0     \-       runs.rst
-top       25    68c12b2         final        -43.2     -179.8    -44.8     \-         0     \-       runs.rst
+top       25    68c12b2         final        -43.2     -179.8    -44.8     \-         0     \-       runs.rst, rop_top_final
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -117,8 +117,10 @@ THREADS=10``): ``9_1_fix`` renamed nothing, blocked the 24 strips and routed
 85 nets again (2,675, 57, 22 and 0 violations, 31.6 minutes); ``9_final``
 cut 75 supply shapes back and removed 150 vias, and swapped 946 cells to
 SLVT (14 refused for hold, 1,810 SLVT of 38,105), setup -58.0 to -43.2 ps at
-SS on the extracted parasitics of run 24, hold -44.8 ps unchanged. No
-sign-off run has judged run 25 yet. Stage times:
+SS on the extracted parasitics of run 24, hold -44.8 ps unchanged. The
+whole sign-off run on run 25 (``build/signoff_top_rebuild``) is recorded in
+``rop_top_final``; its DRC check found 31 V1.M1.EN.1 markers that the
+router's count of 0 in the DRC column does not show. Stage times:
 slice placement 10 minutes, tree and repair 9, global route 18; top
 placement 11 minutes, tree and both repairs 30, global route 71 (5
 threads).

@@ -11,9 +11,9 @@ is signed off in functional mode and in staggered scan shift.
 
 ![rop_top, final layout](runs/rop_top_final.png)
 
-The picture is the top's final layout (top run 19: the detailed route of run
-16 with its final stages, `9_1_fix` and `9_final`; top run 25 of the rebuild
-repeats it): the four
+The picture is the top's final layout (top run 25 of the rebuild, drawn by
+`flow/common/picture.py` from `9_final.odb`: the detailed route of run 23
+with its final stages, `9_1_fix` and `9_final`, as runs 16 to 19 before it): the four
 slices in one row along the north edge with 9.94 um channels, the top's logic
 in the band below them, densest under the spine, and the cache's three SRAMs in
 a row at the bottom of the spine. One slice after detailed routing is
