@@ -67,8 +67,8 @@ not sign-off figures.
 | Scan shift simulation | passes through every chain on the final netlists | passes at both levels on the rebuilt final netlists: slice 16 chains (280 s); top with all four slices, 72 chains of 634 to 1,015 flops, shift, capture and shift, `scan_en` probed at 216 flops (2,332 s) | `make sim-scan` on slice run 18 and top run 25 |
 | Routing | slice M1 to M6, top M1 to M7 | slice: no violation after seven passes (4 hours at 10 threads), M2 and M3 held back at global route, and after eight in the rebuild (3 hours 58 minutes, slice run 17); top: no violation after eight passes (47.5 minutes at 10 threads), signal wires up to M7, then the final stage routed again the 89 nets that ran over the slices' east strips (0 violations after four passes, 28 minutes at 12 threads); the top's ECO round left 650 violations and is not in the chain to GDS; the rebuild repeated the top's route and final stages (top runs 23 and 24), and sign-off's routing check passes on both rebuilt final layouts | slice 11 and 17, top 16, 17, 18, 23 and 24; `signoff_slice_final2`, `signoff_top_rebuild` |
 | IR drop | 3% a rail at 1.25 times the higher workload; 2.0% top, 0.4% slice | slice 0.548% VDD and 0.532% VSS at the functional workload on its final layout in sign-off (fails the 0.4% share, at the south banks); top 2.912% VDD and 2.008% VSS in sign-off on its final layout (fails the 2.0% share, in slices 3 and 0); `make ir-shift` on the rebuilt final databases fails every share: scaled to 1.25 times the func workload (estimated activity; slice 54.4 mW, top 254.2 mW), slice 1.139% VDD and 1.314% VSS, top 5.664% VDD and 3.849% VSS, totals 5.664% and 3.993% against 3.0%; the top's func drop is 3.143% VDD before scaling | slice 18, top 25 (`signoff_top_rebuild`), `make ir-shift` on slice 18 and top 25 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw) | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; slice also `signoff_slice_final` (passes) |
-| Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, CI dry runs |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26/30 and 18/20; top 26/30 and 16/20 (default draw); the mutants check passes in both whole runs on the rebuilt final layouts | bench of 55357b5; CI dry runs of 0cb10c8 and d789415; `signoff_slice_final`, `signoff_slice_final2`, `signoff_top_rebuild` (pass) |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff_slice_final`, `signoff_top_cts`, `signoff_slice_final2`, `signoff_top_rebuild`, CI dry runs |
 | Sign-off | SIGNOFF PASS at every level | not reached. Slice, rebuilt final layout (`build/signoff_slice_final2`, slice run 18, recorded in `runs/signoff.csv`): `SIGNOFF OPEN`, 24 checks pass, DRC (on a sample of 40 of 196 windows), LVS, routing and electrical among them; open under their pending rows: hold -6.5 ps at FF on 32 scan paths, IR drop 0.548% against 0.4%, and size (the same figures as the first run on run 18, `build/signoff_slice_rebuild`). Top, rebuilt final layout (`build/signoff_top_rebuild`, top run 25, 8,788 s, recorded): `SIGNOFF FAIL`, 21 checks pass, LVS among them, and routing passes every item but its stale pending row; open under their rows: slack (setup -43.2 ps at SS, hold -44.8 ps at SS in both modes), electrical (slew at 639 pins at SS, capacitance at 4), clocks (slew 162.3 ps at TT, port skew 127.7 ps at SS), macros (the slice abstract in the database is the global route's), IR (2.912% VDD, 2.008% VSS); DRC fails on V1.M1.EN.1 (31 markers in the spine, each a grid via that the router took for a signal at the end of an M1 pin, on a sample of 354 of 1,770 windows); levels, routing and record failed only on pending rows that nothing failed under any longer (removed since; levels now reads the slice's verdict as open). `runs/rop_top_final.rst` gives the run | slice 18, top 25 |
 
 ## Closed and open
