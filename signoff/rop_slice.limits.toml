@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_128x64 = 2.0
+
+# Outline at RTL freeze: 135.216 x 136.080 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18401

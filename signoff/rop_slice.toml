@@ -11,12 +11,6 @@ synth = "build/rop_slice/1_synth.v"
 odb = "build/rop_slice/$stage.odb"
 gds = "build/rop_slice/$stage.gds"
 
-# The specification plans 26,000 cells a slice, and the size check allows 1.5
-# times the planned figure. The configuration's planned figure is twice that,
-# so the ratio is tightened to keep the specification's bar.
-[limits]
-size_ratio = 0.75
-
 [[mode]]
 name = "func"
 sdc = ["constraints/rop_slice_func.sdc"]

@@ -75,3 +75,8 @@ macro_mw.fakeram_256x64 = 3.0
 figure = "throughput_ratio"
 value = "bench_fragments_per_kcycle / (1000 * min(2, 4 / (0.75 + 0.25 * 64 / bench_decomp_lanes)))"
 min = 0.95
+
+# Outline at RTL freeze: 583.20 x 291.60 um, 2:1, four slices in a row with 9.94 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 170062

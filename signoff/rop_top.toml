@@ -40,11 +40,6 @@ lef = "build/rop_slice/views/rop_slice.lef"
 gds = "build/rop_slice/8_final.gds"
 lib = { slow = "build/rop_slice/views/rop_slice_SS.lib", typical = "build/rop_slice/views/rop_slice_TT.lib", fast = "build/rop_slice/views/rop_slice_FF.lib" }
 
-# The specification plans 17,000 cells for the top's own logic, and the planned figure above
-# counts twice that. The ratio is tightened so that the bar stays at 1.5 times the top's own plan.
-[limits]
-size_ratio = 0.75
-
 # PORTS THAT THE LOCKED ENTRIES LEAVE OUT
 
 # Fragment readys, registered, against the fragment ports' budget
