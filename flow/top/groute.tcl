@@ -22,7 +22,7 @@ report_top_stage groute_before_repair
 
 # REPAIR ON ROUTED PARASITICS
 set_dont_use $dont_use_cells
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells

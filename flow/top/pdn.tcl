@@ -45,9 +45,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset
-# A rail via every 5.4 um, at each M5 strap, rather than along the whole row: the rails carry
-# little current, and a continuous array is millions of cuts to the IR solver
-add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 5.4
+# Rail vias every 2.7 um rather than along the whole row, since the rails carry little current
+# and a continuous array is millions of cuts to the IR solver. At 5.4 um the rail pieces between
+# macros shorter than that took single-cut vias without M1 end enclosure, and the router used them
+# on signal pins (V1.M1.EN.1 at sign-off). At 2.7 um every piece of 2.9 um or more gets two cuts.
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 2.7
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # pdngen's own cut pitches break the deck's via spacing on V6 and V8
@@ -65,6 +67,20 @@ define_pdn_grid -name srams -macro -cells $macro_names -voltage_domains CORE -ha
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# RAIL VIAS
+# A generated single-cut V1 via is a candidate for the router's pin access
+set single_cut {}
+foreach via [$block getVias] {
+  if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M1"} continue
+  set params [$via getViaParams]
+  if {[$params getNumCutRows] * [$params getNumCutCols] < 2} {
+    lappend single_cut [$via getName]
+  }
+}
+if {[llength $single_cut]} {
+  utl::error FLW 420 "single-cut rail vias on V1: $single_cut"
+}
 
 # BUMP PINS
 # Each bump is a pin of its rail on the M9 straps under its pad

@@ -10,8 +10,36 @@ set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 source [file dirname [info script]]/stitch.tcl
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Global placement drew the port buffers to their logic, and the output buffers then drove the
+# whole wire to their pins (510 ps of slew at SS). Each goes next to its pin, so that repair
+# buffers the wire on the core side.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != 1} continue
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  [lindex $buffers 0] setLocation $x $y
+  incr moved
+}
+utl::info FLW 441 "$moved port buffers moved to their pins"
+
 # REPAIR AND LEGALIZATION
-repair_design
+# Repair keeps a margin on slew and capacitance, since routed wires come out longer than placed ones
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 

@@ -82,6 +82,23 @@ if {$::env(SLICE_CLOCK) eq "ideal"} {
   close $channel
 }
 
+# INPUT SLEW LIMIT
+# The model carries no slew limit, so a long top net into a slice pin passed the top's repair and
+# sign-off unseen. Each input pin gets the kit's default max transition, which the slice's own
+# flow holds inside.
+set max_transition 320
+set channel [open $views/rop_slice_$corner.lib]
+set text [read $channel]
+close $channel
+set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $max_transition;" text]
+if {$count < 100} {
+  error "only $count input pins found in the $corner view"
+}
+set channel [open $views/rop_slice_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
+utl::info FLW 480 "$count input pins of the $corner view limited to $max_transition ps"
+
 # INSERTION DELAY
 # The mean clock arrival at the slice's flops, midway between early and late, for the top's
 # tree. The model's clock tree path arcs give only the extremes.

@@ -7,19 +7,16 @@ TOP_SDC ?= constraints/rop_top_flow.sdc
 TOP_MACROS = fakeram7_256x34 fakeram_256x64
 TOP_COMMON = flow/top/setup.tcl $(OPENROAD_COMMON)
 
-# The slice as a hardened block: its abstract and timing model. The top is built on views
-# written from the slice's global route with its tree propagated, so that it need not wait for
-# the slice's detailed route. Sign-off and flat timing read the final views, written from the
-# routed slice into the slice's own folder.
-SLICE_VIEWS ?= $(BUILD)/views_grt
-SLICE_VIEW_DB ?= $(SLICE)/7_1_global_route.odb
+# The slice as a hardened block: its abstract and timing models, written from the slice's final
+# layout into the slice's own folder. The top's flow, flat timing and sign-off all read these.
+SLICE_VIEWS ?= $(SLICE)/views
+SLICE_VIEW_DB ?= $(SLICE)/8_final.odb
 SLICE_VIEW_CLOCK ?= propagated
-SLICE_FINAL_VIEWS = $(SLICE)/views
 TOP_VIEWS = $(SLICE_VIEWS)/rop_slice.lef $(addprefix $(SLICE_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
 
 TOP_ENV = DESIGN=rop_top BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" SLICE_VIEWS=$(SLICE_VIEWS) SDC=$(TOP_SDC)
 
-.PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views slice-final-views \
+.PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views \
   test-top-checks cts-top groute-top route-top eco-top final-top gds-top
 
 top: gds-top $(TOP)/reports/final.png ir-floorplan
@@ -37,13 +34,6 @@ final-top: $(TOP)/9_final.odb
 gds-top: $(TOP)/9_final.gds
 slice-views:
 	$(MAKE) --no-print-directory -B $(TOP_VIEWS)
-slice-final-views: $(SLICE)/8_final.odb
-	$(MAKE) --no-print-directory -B SLICE_VIEWS=$(SLICE_FINAL_VIEWS) SLICE_VIEW_DB=$< SLICE_VIEW_CLOCK=propagated \
-	  $(SLICE_FINAL_VIEWS)/rop_slice.lef $(addprefix $(SLICE_FINAL_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
-	@touch $(SLICE_FINAL_VIEWS)/written
-# The top's ECO stage reads the final views, written again when the slice's final database changes
-$(SLICE_FINAL_VIEWS)/written: $(SLICE)/8_final.odb flow/top/slice_views.tcl flow/top/slice_views.sdc
-	$(MAKE) --no-print-directory slice-final-views
 
 # SYNTHESIS
 $(TOP)/1_synth.key: FORCE
@@ -124,43 +114,25 @@ $(TOP)/8_route.odb: $(TOP)/8_route.key
 	$(call run_stage,8_route,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/route.tcl)
 	@echo "route DRC: $$(grep -c 'violation type' $(TOP)/reports/route_drc.rpt || true) markers"
 
-# ECO on the routed top: parasitics extracted in a session of their own, then one round of
-# repair against the slice's final views, which sign-off reads, with the touched nets routed again.
-# It stands beside the flow and is not part of it: its first full run ended with 650 violations
-# in the spine, so the GDS and sign-off take the detailed route's database.
+# ECO on the routed top: parasitics extracted in a session of their own, then one round of slew,
+# setup and hold repair with only the touched nets routed again. The final stage swaps cells on
+# failing setup paths to SLVT of the same outline on the ECO's extracted parasitics, with no wire
+# or place changed.
 $(TOP)/8_route.spef: $(TOP)/8_route.key $(TOP)/8_route.odb flow/top/extract.tcl
 	$(call run_stage,8_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=8_route $(OPENROAD) flow/top/extract.tcl)
-TOP_FINAL_VIEWS = $(SLICE_FINAL_VIEWS)/rop_slice.lef $(addprefix $(SLICE_FINAL_VIEWS)/rop_slice_,SS.lib TT.lib FF.lib)
-$(TOP)/9_eco.key: $(TOP)/8_route.odb $(TOP)/8_route.spef $(SLICE_FINAL_VIEWS)/written FORCE
-	@$(STAGE_KEY) $@ $< $(TOP)/8_route.key $(TOP_FINAL_VIEWS) flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC) \
+$(TOP)/9_eco.key: $(TOP)/8_route.odb $(TOP)/8_route.spef FORCE
+	@$(STAGE_KEY) $@ $< $(TOP)/8_route.key flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
 $(TOP)/9_eco.odb: $(TOP)/9_eco.key
-	$(call run_stage,9_eco,$(TOP),env $(TOP_ENV) SLICE_VIEWS=$(SLICE_FINAL_VIEWS) $(OPENROAD) flow/top/eco.tcl)
+	$(call run_stage,9_eco,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/eco.tcl)
 	@head -9 $(TOP)/reports/eco_before.rpt
-
-# FINAL STAGES
-# 9_1_fix: the detailed route's database with the scan port buffers renamed and the top's nets
-# routed again where they run over the slices' own metal beyond the core, which the abstract
-# from the slice's global route leaves open and the one from its final layout obstructs (see
-# fix.tcl). 9_final: the supply stripes that reach into those strips are cut back, and cells
-# on failing setup paths take the SLVT flavour of the same outline, on the extracted parasitics
-# of 9_1_fix, with no signal wire or place changed (see final.tcl).
-# The GDS, the picture, the project's checks and sign-off take 9_final.
-$(TOP)/9_1_fix.key: $(TOP)/8_route.odb $(SLICE_FINAL_VIEWS)/written FORCE
-	@$(STAGE_KEY) $@ $(TOP)/8_route.key $(SLICE_VIEWS)/rop_slice.lef $(SLICE_FINAL_VIEWS)/rop_slice.lef \
-	  flow/top/fix.tcl flow/top/margin_nets.py $(TOP_COMMON) -- "$(OPENROAD_VERSION)"
-$(TOP)/9_1_fix.odb: $(TOP)/9_1_fix.key
-	python3 flow/top/margin_nets.py $(TOP)/8_route.def $(SLICE_VIEWS)/rop_slice.lef \
-	  $(SLICE_FINAL_VIEWS)/rop_slice.lef $(TOP)/reports/fix_margin.txt
-	$(call run_stage,9_1_fix,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/fix.tcl)
-	@echo "fix DRC: $$(grep -c 'violation type' $(TOP)/reports/fix_drc.rpt || true) markers"
-$(TOP)/9_1_fix.spef: $(TOP)/9_1_fix.odb flow/top/extract.tcl
-	$(call run_stage,9_2_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_1_fix $(OPENROAD) flow/top/extract.tcl)
-$(TOP)/9_final.key: $(TOP)/9_1_fix.odb $(TOP)/9_1_fix.spef $(SLICE_FINAL_VIEWS)/written FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_1_fix.key $(TOP_FINAL_VIEWS) flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
+$(TOP)/9_eco.spef: $(TOP)/9_eco.odb flow/top/extract.tcl
+	$(call run_stage,9_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_eco $(OPENROAD) flow/top/extract.tcl)
+$(TOP)/9_final.key: $(TOP)/9_eco.odb $(TOP)/9_eco.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_eco.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  -- "$(OPENROAD_VERSION)"
 $(TOP)/9_final.odb: $(TOP)/9_final.key
-	$(call run_stage,9_final,$(TOP),env $(TOP_ENV) SLICE_VIEWS=$(SLICE_FINAL_VIEWS) $(OPENROAD) flow/top/final.tcl)
+	$(call run_stage,9_final,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/final.tcl)
 	@grep -h "FLW-054[0-3]" $(TOP)/logs/9_final.log
 
 # GDS
@@ -197,7 +169,7 @@ $(TOP)/reports/ir_floorplan.rpt: $(TOP)/ir_floorplan.key
 $(SLICE_VIEWS)/rop_slice.lef: $(SLICE_VIEWS)/rop_slice_SS.lib
 $(SLICE_VIEWS)/rop_slice_%.insertion: $(SLICE_VIEWS)/rop_slice_%.lib
 
-$(SLICE_VIEWS)/rop_slice_%.lib: flow/top/slice_views.tcl flow/top/slice_views.sdc
+$(SLICE_VIEWS)/rop_slice_%.lib: $(SLICE_VIEW_DB) flow/top/slice_views.tcl flow/top/slice_views.sdc
 	$(call run_stage,views_$*,$(SLICE_VIEWS),env SLICE_DB=$(SLICE_VIEW_DB) SLICE_VIEWS=$(SLICE_VIEWS) \
 	  SLICE_CLOCK=$(SLICE_VIEW_CLOCK) CORNER=$* $(OPENROAD) flow/top/slice_views.tcl)
 
