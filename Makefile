@@ -215,3 +215,9 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	@THREADS=$(THREADS) scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from their sources in dependency order, sign-off at each, and the project's checks
+.PHONY: signoff
+signoff:
+	@THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff_all.sh

@@ -10,6 +10,19 @@ set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 source [file dirname [info script]]/stitch.tcl
 estimate_parasitics -placement
 
+# SCAN ENABLE TREE
+# Placement's repair chained scan_en through buffers in series, 4.3 ns at SS to the last flop.
+# The tree starts at the port buffer, which stays.
+source [file dirname [info script]]/../common/fanout_tree.tcl
+set scan_enable_port [[ord::get_db_block] findBTerm scan_en]
+set port_loads [[$scan_enable_port getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  utl::error FLW 442 "scan_en has no port buffer of its own"
+}
+set scan_enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+build_fanout_tree [$scan_enable_root getName] BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 20 scan_en_tree
+estimate_parasitics -placement
+
 # PORT BUFFERS
 # Global placement drew the port buffers to their logic, and the output buffers then drove the
 # whole wire to their pins (510 ps of slew at SS). Each goes next to its pin, so that repair

@@ -33,7 +33,8 @@ eco-top: $(TOP)/9_eco.odb
 final-top: $(TOP)/9_final.odb
 gds-top: $(TOP)/9_final.gds
 slice-views:
-	$(MAKE) --no-print-directory -B $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS) $(addprefix $(SLICE_VIEWS)/rop_slice_,SS.insertion TT.insertion FF.insertion)
+	$(MAKE) --no-print-directory $(TOP_VIEWS)
 
 # SYNTHESIS
 $(TOP)/1_synth.key: FORCE

@@ -1,0 +1,69 @@
+#!/bin/bash
+# Builds both levels in dependency order and judges them: the slice to its final layout and views,
+# the top from its floorplan to GDS, sign-off at both levels, then the project's own checks.
+# Every step runs even where an earlier check failed, but a level whose build failed is not judged.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-12}
+build=${BUILD:-build}
+log_dir=$build/signoff_all
+mkdir -p "$log_dir"
+summary=$log_dir/summary.txt
+: > "$summary"
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+    return 0
+  fi
+  tail -20 "$log_dir/$name.log"
+  echo "FAIL $name ($((SECONDS - start)) s), see $log_dir/$name.log" | tee -a "$summary"
+  failed=$((failed + 1))
+  return 1
+}
+
+# BUILD
+slice_built=0
+top_built=0
+step slice_build make final-slice THREADS="$threads" && slice_built=1
+if [ $slice_built = 1 ]; then
+  step top_build make gds-top "$build/rop_top/reports/final.png" THREADS="$threads" && top_built=1
+  step ir_floorplan make ir-floorplan THREADS="$threads"
+fi
+
+# SIGN-OFF
+# Only SIGNOFF PASS passes the step; OPEN exits 0 but is not signed off
+judge() {
+  signoff run "signoff/$1.toml" -j "$jobs" --out "$build/signoff/$1" | tee "$log_dir/$1.verdict"
+  grep -q "^SIGNOFF PASS" "$log_dir/$1.verdict"
+}
+if [ $slice_built = 1 ]; then
+  step signoff_rop_slice judge rop_slice
+fi
+if [ $top_built = 1 ]; then
+  step signoff_rop_top judge rop_top
+fi
+
+# OWN CHECKS
+if [ $top_built = 1 ]; then
+  step check_floorplan make check-floorplan ROP_SLICE_ODB="$build/rop_slice/8_final.odb" \
+    ROP_TOP_ODB="$build/rop_top/9_final.odb"
+  step check_cells make check-cells
+  step sim_reset4 make sim-reset4
+  step sim_scan make sim-scan
+  step flat_timing make flat-timing
+  step ir_shift make ir-shift
+fi
+
+echo "=== summary"
+cat "$summary"
+grep -h "^SIGNOFF " "$log_dir"/*.verdict 2>/dev/null
+echo "$failed failed"
+[ $failed = 0 ]
