@@ -310,7 +310,7 @@ sim-scan-selftest: $(SCAN_BUILD)/cells/done
 	@echo "selftest: sim-scan PASS"
 
 # IR DROP IN SHIFT AND FUNC
-# Static drop at each level for both workloads, scaled to 1.25 times the higher one, and the
+# Static drop at each level for both workloads, each judged at 1.25 times its own power, and the
 # slice's drop added to the top's at the slices' pins. A VCD variable set to 'estimate' takes
 # the flow's estimated activity instead, which the output then says.
 

@@ -58,26 +58,30 @@ if {$failed} {
 set supply [dict get $figures [lindex $levels 0] shift supply_v]
 
 # SCALING
-# Static drop is linear in current, so each workload's drop is scaled to 1.25 times the
-# higher of the two workloads' power at its level.
+# Static drop is linear in current. Each workload is judged at 1.25 times its own power, so the
+# higher workload sets the figure, and each level's share and the sum hold at 1.25 times.
 foreach level $levels {
-  set higher [tcl::mathfunc::max {*}[lmap workload $workloads {dict get $figures $level $workload power_w}]]
   foreach workload $workloads {
-    set power [dict get $figures $level $workload power_w]
-    set scale [expr {$factor * $higher / $power}]
-    dict set figures $level $workload scale $scale
-    puts [format "INFO %s %s: %.2f mW, scaled by %.3f; parasitics %s; activity %s" $level $workload \
-      [expr {1e3 * $power}] $scale [dict get $figures $level $workload parasitics] \
-      [dict get $figures $level $workload activity]]
+    dict set figures $level $workload scale $factor
+    puts [format "INFO %s %s: %.2f mW; parasitics %s; activity %s" $level $workload \
+      [expr {1e3 * [dict get $figures $level $workload power_w]}] \
+      [dict get $figures $level $workload parasitics] [dict get $figures $level $workload activity]]
+  }
+}
+
+# TABLE
+puts [format "%-9s %-5s %-4s %9s %10s %9s %12s" level mode rail "power mW" "own power" "x1.25" "pins x1.25"]
+foreach level $levels {
+  foreach workload $workloads {
     foreach net {VDD VSS} {
       set drop [dict get $figures $level $workload drop_${net}_v]
-      set line [format "INFO %s %s %s: worst %.2f mV, %s%% at the workload, %s%% scaled" $level $workload $net \
-        [expr {1e3 * $drop}] [pct $drop] [pct [expr {$scale * $drop}]]]
+      set pins "-"
       if {$level eq "rop_top"} {
-        set pins [dict get $figures $level $workload pins_${net}_v]
-        append line [format "; at the slices' pins %.2f mV, %s%% scaled" [expr {1e3 * $pins}] [pct [expr {$scale * $pins}]]]
+        set pins "[pct [expr {$factor * [dict get $figures $level $workload pins_${net}_v]}]]%"
       }
-      puts $line
+      puts [format "%-9s %-5s %-4s %9.2f %9s%% %8s%% %12s" $level $workload $net \
+        [expr {1e3 * [dict get $figures $level $workload power_w]}] [pct $drop] \
+        [pct [expr {$factor * $drop}]] $pins]
     }
   }
 }

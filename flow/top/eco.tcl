@@ -1,9 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 
 # ECO ON THE ROUTED TOP
-# One round on extracted parasitics, with the slice's timing views written from its final
-# layout, which sign-off reads: slew and setup repair at SS, hold repair at FF with the flow's
-# constraints, then only the touched nets are routed again and the rows filled anew.
+# One round on extracted parasitics: slew and setup repair at SS, hold repair at FF with the
+# flow's constraints, then only the touched nets are routed again and the rows filled anew.
 load_top_corners $top_build/8_route.odb
 # Wire estimates for the nets that the repair makes, which the extraction does not cover
 set_top_rc
@@ -112,11 +111,6 @@ foreach name [dict keys $touched] {
   }
 }
 utl::info FLW 492 "[dict size $touched] nets touched, $destroyed wires destroyed"
-# Names as the router printed them; the database keeps the escapes
-foreach pin {u_combiner.g_slice\\[0\\].g_entry\\[0\\].data_n\\[50\\]$_DFF_P_/D
-    u_combiner.g_slice\\[0\\].g_entry\\[0\\].data_n\\[69\\]$_DFF_P_/SE} {
-  destroy_pin_net $block $pin
-}
 global_route -end_incremental -allow_congestion -congestion_report_file $top_build/reports/eco_congestion.rpt
 
 # DETAILED ROUTE
