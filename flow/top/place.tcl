@@ -16,7 +16,7 @@ estimate_parasitics -placement
 source [file dirname [info script]]/../common/fanout_tree.tcl
 set scan_enable_port [[ord::get_db_block] findBTerm scan_en]
 set port_loads [[$scan_enable_port getNet] getITerms]
-if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   utl::error FLW 442 "scan_en has no port buffer of its own"
 }
 set scan_enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
