@@ -209,6 +209,7 @@ test-flow-checks: $(SLICE)/5_1_global_place.odb
 include flow/top/top.mk
 -include model/model.mk
 include scripts/checks.mk
+include flow/common/handoff.mk
 -include tb/bench.mk
 
 # CONTINUOUS INTEGRATION

@@ -39,6 +39,12 @@ total                                                                           
 Both fragment ports therefore reach all four slices across the spine, and the
 slices' write buses cross them on the way to the combiner beside the L2 groups.
 
+``make pin-order`` reads the pins of the top's final DEF, lists them edge by
+edge, and fails on any difference between its south edge and this table, port
+by port. ``make check-floorplan`` holds the placed top to the same groups from a
+list of its own, by group order, pin count and ascending bits, but not by the
+order of the ports within a group.
+
 North edge
 ~~~~~~~~~~
 
@@ -59,6 +65,65 @@ total                                                                           
 ================================ ====================================================== =====
 
 No pin is on the west or east edge.
+
+Views
+-----
+
+``make handoff`` writes the views that chip integration takes into
+``build/handoff/rop_slice`` and ``build/handoff/rop_top``. Each comes from its
+level's final database as it stands, so no flow stage runs, and a view whose
+input is missing stops with the name of that input. A ``manifest.txt`` in each
+folder lists every view with its sha256 and the stage file it comes from.
+
+============ ================================ ================================ ==================================================
+View         Slice                            Top                              Source
+============ ================================ ================================ ==================================================
+layout       ``rop_slice.gds``                ``rop_top.gds``                  the flow's ``8_final.gds`` and ``9_final.gds``
+abstract     ``rop_slice.lef``                ``rop_top.lef``                  ``write_abstract_lef`` on ``8_final.odb`` and
+                                                                               ``9_final.odb``
+timing       ``rop_slice_SS.lib``, ``_TT``,   ``rop_top_SS.lib``, ``_TT``,     ``write_timing_model`` on the same databases, one
+             ``_FF``                          ``_FF``                          session a corner
+insertion    ``rop_slice_SS.insertion``,                                       the slice's flops in the same sessions
+             ``_TT``, ``_FF``
+netlist      ``rop_slice.v``                  ``rop_top.v``                    ``8_final.v`` and ``9_final.v``
+parasitics   ``rop_slice.spef``               ``rop_top.spef``                 extraction of ``8_final.odb`` and ``9_final.odb``
+constraints  ``rop_slice_func.sdc``,          ``rop_top_func.sdc``,            ``constraints/``, one file a mode
+             ``rop_slice_shift.sdc``          ``rop_top_shift.sdc``
+pins                                          ``rop_top.pins``                 ``9_final.def``, by ``scripts/pin_list.py``
+============ ================================ ================================ ==================================================
+
+The slice's abstract, models and insertion delays are the ones that the top's
+flow reads (``make slice-views``), copied. The top's are written by ``make
+handoff`` itself. The kit has one extraction rule set (``rcx_patterns.rules``),
+so each level has a single SPEF, and it serves every corner.
+
+The timing models are written with the routed clock tree propagated and from
+constraints that hold only the clocks, with no driving cell or load, because a
+driving cell would be counted into every arc. Every input pin carries a
+``max_transition`` of 320 ps, the kit's default, which the models would
+otherwise lack. The top's models leave ``scan_mode`` free, since held at 0 it
+blocks ``clk`` at every phase gate, and cut the ``clk`` input of the APB clock
+mux, so the APB pins are timed against ``pclk`` alone.
+
+At the top the slice's views are used as follows:
+
+- Each corner's model is read with the kit's cells of the same corner. Setup
+  is checked at SS, hold at SS and FF, and clock slew at TT.
+- Each mode takes its own SDC, ``func`` or ``shift``. Both source sign-off's
+  SDC helper (``/opt/signoff/sdc.tcl``), which sets the port budgets against the
+  layout's mean clock arrival, so they read only where it is installed.
+- A top net must reach a slice input within 320 ps. The slice's flow holds its
+  side to the same limit, and the top's repair reads it from the models.
+- The insertion delay file gives the mean clock arrival at the slice's flops,
+  which the top's clock tree balances the slices' ``clk`` pins against. On
+  slice run 18 it is 320.56 ps at SS, 234.86 ps at TT and 185.24 ps at FF, over
+  10,155 flops.
+
+On top run 25 ``make handoff`` at two threads took 142 s for the abstract and
+the SPEF and 120 to 148 s a corner for the models. Each model has 1,222 arcs
+against ``clk`` and 136 against ``pclk``, and its 458 input pins are limited
+to 320 ps. The top's GDS of that run was streamed from its final DEF by the
+flow's GDS step.
 
 Channel partners
 ----------------

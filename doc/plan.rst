@@ -19,28 +19,67 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells planned
+     - Cells after synthesis
      - SRAMs
    * - slice
      - ``rop_slice``
      - ``u_slice0`` to ``u_slice3``
      - 26,000 each
+     - 40,721 each
      - 8 x ``fakeram7_128x64``
    * - top
      - ``rop_top``
      - one
      - 17,000 of its own
+     - 23,014 of its own
      - 1 x ``fakeram7_256x34``, 2 x ``fakeram_256x64``
+   * - block
+     -
+     -
+     - 121,000
+     - 185,898
+     - 35
 
-The whole block is about 121,000 cells and 35 SRAMs. The slice is a hardened
-partition with its own sign-off configuration, and the top instantiates it
-with no parameter override. The slice is simulated where it stands, in the top
-testbench.
+The slice is a hardened partition with its own sign-off configuration, and the
+top instantiates it with no parameter override. The slice is simulated where it
+stands, in the top testbench.
 
-``DECOMP_LANES`` (samples decompressed a cycle) sizes the slice. It is planned
-at 16 and may be 8, the only other value that divides 64. We set it once after
-the first synthesis, to the value that brings the total nearest 121,000 cells,
-and keep 16 if the count is under. It moves a slice by only about 1,500 cells.
+The synthesized counts leave out buffers, ties and SRAMs, as the size check
+counts them. With buffers and ties a slice has 44,697 cells and the top 23,033.
+The block is therefore about 186,000 cells against the 121,000 first planned.
+We correct the plan to the synthesized counts and neither pad nor cut the
+design to meet the estimate. The cell count locked for each level stays a
+ceiling.
+
+About half of the slice is the open-block table, which keeps every open
+block's state in flops. The counts by unit are summed over each unit's whole
+hierarchy in the slice's synthesis statistics:
+
+======================================== ================= ======== ========
+Unit                                     Instance             Cells    Flops
+======================================== ================= ======== ========
+open-block table                         ``u_table``         20,333    5,277
+tile buffer, merge loop and decompressor ``u_tile_buffer``    6,379      907
+input queue                              ``u_queue``          5,051    2,338
+control                                  ``u_control``        3,297      538
+encoder                                  ``u_encoder``        1,621      120
+metadata requests                        ``u_request``          768      189
+drain                                    ``u_drain``            471        3
+expander                                 ``u_expander``         449        0
+port registers and two clock gates                            2,352      783
+total                                                        40,721   10,155
+======================================== ================= ======== ========
+
+The top is synthesized flat with the slices as black boxes, so its count is not
+split by unit. It has 8,129 flops.
+
+``DECOMP_LANES`` (samples decompressed a cycle) is 16, and 8 is the only other
+value that divides 64. It stays 16. On the same RTL a synthesis at 8 lanes
+counted 44,190 cells against 44,384 at 16, buffers and SRAMs included (run
+record Slice: placement of the committed RTL). That change of 0.4% is within
+what synthesis settings move the count, while 8 lanes would lower the
+throughput target to 1.38 fragments a cycle (section Throughput).
 
 Units
 -----
