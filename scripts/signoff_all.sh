@@ -1,6 +1,7 @@
 #!/bin/bash
 # Builds both levels in dependency order and judges them: the slice to its final layout and views,
-# the top from its floorplan to GDS, sign-off at both levels, then the project's own checks.
+# the top from its floorplan to GDS, the hand-off views, sign-off at both levels, then the
+# project's own checks.
 # Every step runs even where an earlier check failed, but a level whose build failed is not judged.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,6 +37,10 @@ step slice_build make final-slice THREADS="$threads" && slice_built=1
 if [ $slice_built = 1 ]; then
   step top_build make gds-top "$build/rop_top/reports/final.png" THREADS="$threads" && top_built=1
   step ir_floorplan make ir-floorplan THREADS="$threads"
+fi
+if [ $top_built = 1 ]; then
+  step handoff make handoff THREADS="$threads"
+  step pin_order make pin-order
 fi
 
 # SIGN-OFF
