@@ -282,20 +282,11 @@ $(SCAN_PLACE_NETLIST): build/rop_slice/5_place.odb scripts/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ openroad -exit -no_init -no_splash -threads 1 scripts/write_netlist.tcl \
 	  > $(SCAN_BUILD)/netlists/write_5_place.log 2>&1 || { tail -20 $(SCAN_BUILD)/netlists/write_5_place.log; exit 1; }
 
-sim-scan-selftest: $(SCAN_BUILD)/cells/done
-	@mkdir -p $(SCAN_SELFTEST_BUILD)/cells
-	@cp $(SCAN_BUILD)/cells/*.v $(SCAN_SELFTEST_BUILD)/cells/ && touch $(SCAN_SELFTEST_BUILD)/cells/done
-	@for case in si se capture; do \
-	  GOOD_NETLIST=$(SCAN_SLICE_NETLIST) BAD_NETLIST=$(SCAN_SELFTEST_BUILD)/bad_$$case.v \
-	    openroad -exit -no_init -no_splash -threads 1 tests/cases/sim_scan_bad_$$case.tcl \
-	    > $(SCAN_SELFTEST_BUILD)/bad_$$case.log 2>&1 \
-	    || { tail -20 $(SCAN_SELFTEST_BUILD)/bad_$$case.log; echo "selftest: cannot build the bad netlist $$case"; exit 1; }; \
-	  grep '^sim_scan_bad' $(SCAN_SELFTEST_BUILD)/bad_$$case.log | sed 's/^/selftest: /'; \
-	  if $(SELFTEST_MAKE) sim-scan-rop_slice SCAN_BUILD=$(SCAN_SELFTEST_BUILD) \
-	      SCAN_SLICE_NETLIST=$(SCAN_SELFTEST_BUILD)/bad_$$case.v > $(SCAN_SELFTEST_BUILD)/bad_$$case.out 2>&1; then \
-	    cat $(SCAN_SELFTEST_BUILD)/bad_$$case.out; echo "selftest: FAIL sim-scan passed the bad netlist $$case"; exit 1; \
-	  fi; \
-	done
+SCAN_SELFTEST_CASES := $(addprefix sim-scan-selftest-,si se capture)
+
+.PHONY: $(SCAN_SELFTEST_CASES)
+
+sim-scan-selftest: $(SCAN_SELFTEST_CASES)
 	@grep -q '^sim-scan: FAIL rop_slice chain [0-9]*: .* not a scan flop, buffer or inverter$$' $(SCAN_SELFTEST_BUILD)/bad_si.out \
 	  || { cat $(SCAN_SELFTEST_BUILD)/bad_si.out; echo "selftest: FAIL sim-scan missed the moved SI"; exit 1; }
 	@echo "selftest: sim-scan failed as expected: $$(grep -m1 '^sim-scan: FAIL' $(SCAN_SELFTEST_BUILD)/bad_si.out)"
@@ -308,6 +299,20 @@ sim-scan-selftest: $(SCAN_BUILD)/cells/done
 	  || { cat $(SCAN_SELFTEST_BUILD)/bad_capture.out; echo "selftest: FAIL sim-scan missed the late scan_en"; exit 1; }
 	@echo "selftest: sim-scan failed as expected: $$(grep -m1 '^sim-scan: FAIL rop_slice slice capture edge' $(SCAN_SELFTEST_BUILD)/bad_capture.out)"
 	@echo "selftest: sim-scan PASS"
+
+# Each case simulates in a folder of its own, so that make -j runs the cases side by side
+$(SCAN_SELFTEST_CASES): sim-scan-selftest-%: $(SCAN_BUILD)/cells/done
+	@mkdir -p $(SCAN_SELFTEST_BUILD)/$*/cells
+	@cp $(SCAN_BUILD)/cells/*.v $(SCAN_SELFTEST_BUILD)/$*/cells/ && touch $(SCAN_SELFTEST_BUILD)/$*/cells/done
+	@GOOD_NETLIST=$(SCAN_SLICE_NETLIST) BAD_NETLIST=$(SCAN_SELFTEST_BUILD)/bad_$*.v \
+	  openroad -exit -no_init -no_splash -threads 1 tests/cases/sim_scan_bad_$*.tcl \
+	  > $(SCAN_SELFTEST_BUILD)/bad_$*.log 2>&1 \
+	  || { tail -20 $(SCAN_SELFTEST_BUILD)/bad_$*.log; echo "selftest: cannot build the bad netlist $*"; exit 1; }
+	@grep '^sim_scan_bad' $(SCAN_SELFTEST_BUILD)/bad_$*.log | sed 's/^/selftest: /'
+	@if $(SELFTEST_MAKE) sim-scan-rop_slice SCAN_BUILD=$(SCAN_SELFTEST_BUILD)/$* \
+	    SCAN_SLICE_NETLIST=$(SCAN_SELFTEST_BUILD)/bad_$*.v > $(SCAN_SELFTEST_BUILD)/bad_$*.out 2>&1; then \
+	  cat $(SCAN_SELFTEST_BUILD)/bad_$*.out; echo "selftest: FAIL sim-scan passed the bad netlist $*"; exit 1; \
+	fi
 
 # IR DROP IN SHIFT AND FUNC
 # Static drop at each level for both workloads, each judged at 1.25 times its own power, and the
