@@ -439,8 +439,10 @@ Power grid and IR drop
 The limit is 3% static drop a rail at 1.25 times the higher of the two
 workloads (functional at the full input rate with one fragment in four a
 partial overwrite, and shift with random fill through every chain). Static
-drop scales with current, so that is 3 / 1.25 = 2.4% at the workload's own
-power. The levels' drops add, and we share the 2.4% as follows:
+drop scales with current, so we judge each workload at 1.25 times its own
+power, and the higher one sets the figure. That is 3 / 1.25 = 2.4% at the
+workload's own power. The levels' drops add, and we share the 2.4% as
+follows:
 
 =============================== ========
 Part                            Share
@@ -450,16 +452,66 @@ and top cells
 slice, supply pins to cells     0.4%
 =============================== ========
 
-- The top grid is on M8 and M9, with M7 straps down onto the slices' M6
-  supply pins.
+Sign-off judges the functional workload. ``make ir-shift`` judges both
+workloads at each level and the two levels added, each at 1.25 times its own
+power, and prints both modes in one table.
+
+Top
+~~~
+
 - Bumps stand on a 50 um pitch over the whole top, alternating VDD and VSS,
-  and land on M9. The outline takes about 56 of them, half on each rail. A rail's
-  bumps stand 71 um (diagonal) to 100 um (in a row or column) apart.
-- A slice draws about 2 W/mm2, about 30 mW, of which the SRAMs are 16 mW. That
-  makes the top's share tight. Each bump is fed over its pad footprint on the
-  M9 straps, the M8 and M9 straps run through every bump row and column, and
-  the top's drop is estimated at floorplan, with M8 and M9 given resistance,
-  before placement.
+  and land on M9. A rail's bumps stand 71 um (diagonal) to 100 um (in a row or
+  column) apart.
+- A slice draws 50.4 mW in the functional workload (2.75 W/mm2, sign-off's
+  power on slice run 18), of which the eight banks are 38.7 mW. The drop
+  analysis draws a slice's current at its centre line from each of its M6
+  supply pins, so the worst node is a slice's centre.
+- The budget at that node, for 1.5% of the 2.0% share:
+
+  ========================================== ========= =======
+  Segment                                    Budget    Share
+  ========================================== ========= =======
+  M9 from the bumps                          3.50 mV   0.50%
+  M8 straps and V8                           2.10 mV   0.30%
+  M7 straps and V7 over the slices           2.45 mV   0.35%
+  V6 and the slice's M6 pins to its centre   2.45 mV   0.35%
+  ========================================== ========= =======
+
+  The top's own cells take the last segment's budget on their rails instead.
+- M8 and M9 carry a VDD and VSS pair every 5 um at 1.5 um, so that each 16 um
+  pad lies over three straps of its rail. Over each slice, M7 pairs every
+  5.4 um are placed from the slice's own origin, with a VDD and VSS strap
+  0.32 um either side of its centre line. Elsewhere M7 pairs stand every
+  5.4 um, and M1 to M6 are as in the kit's grid, with the M1 to M2 rail vias
+  every 2.7 um, two cuts at least.
+- The drop is estimated at floorplan (``make ir-floorplan``) with the slices
+  at 2.75 W/mm2. The segment figures against this budget are in the run
+  record Top: supply grid to a budget by segment.
+
+Slice
+~~~~~
+
+- Of the slice's 72.0 mA a rail in the functional workload, each bank draws
+  6.9 mA (4.8 mW, its Liberty power with the planned 2.0 mW on top) through
+  28 M4 bars a rail, 0.096 um wide. The path is M6 pins, V5, M5, V4 and the
+  M4 bars.
+- Each bank has its own M5 pairs of 0.408 um every 2.16 um, so every bar is
+  within about 1 um of a cut, with V5 arrays up to the M6 pins. This takes
+  about 37% of M5 over the bank columns, where M1 to M4 are the bank's own.
+
+Scan enable
+-----------
+
+``scan_en`` reaches about 8,200 SE pins at the top (flops, clock gates and the
+four slices' pins) and 10,200 in each slice. Placement's repair left it a
+chain of buffers in series (34 deep, 4.3 ns at SS at the top). Each level now
+builds a tree after global placement, three levels of buffers at a fanout of
+20 clustered by place, which repair then buffers where the wire is long. The
+budget from the ``scan_en`` pin to the last SE pin of either level is 1.5 ns at
+SS. The tester stops ``clk`` for at least 2 ns around each change of
+``scan_en`` (Integration notes), which the scan simulation models by driving
+``scan_en`` unknown for 2 ns after each change, and ``make flat-timing`` fails
+when the measured delay reaches the budget.
 
 Other budgets
 -------------

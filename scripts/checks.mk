@@ -159,7 +159,7 @@ check-cells:
 #
 # The testbench drives scan_en unknown for SCAN_EN_DELAY ns after each change, while clk is
 # stopped, and fails when a group's edge finds it unknown at the flops. The value stands in for
-# the worst scan_en delay, and flat-timing fails when the measured delay reaches it.
+# the worst scan_en delay, which flat-timing holds under SCAN_EN_BUDGET, below it.
 #
 # With zero-delay flops behind a zero-delay clock tree, whether a flop deeper in the tree takes
 # its neighbour's old or new value is left to the order of Icarus's events. The flop and latch
@@ -173,6 +173,8 @@ SCAN_SLICE_NETLIST ?= build/rop_slice/8_final.v
 SCAN_TOP_NETLIST ?= build/rop_top/9_final.v
 SCAN_SEED ?= 1
 SCAN_EN_DELAY ?= 2
+# Budget of the scan_en tree from the pin to the last SE pin of either level, at SS
+SCAN_EN_BUDGET ?= 1.5
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MACROS := $(sort $(wildcard rtl/macros/*.sv))
 SCAN_NETLISTS_rop_slice = $(SCAN_SLICE_NETLIST)
@@ -222,7 +224,7 @@ sim-scan-%: $(SCAN_BUILD)/cells/done
 # Both levels' netlists and parasitics in one OpenSTA session for each mode and corner. The
 # parasitics are extracted from the routed databases, or estimated from placement with
 # FLAT_PARASITICS=estimate, which the output then says. Each shift session also measures the
-# worst scan_en delay to the SE pins and holds it under the scan simulation's SCAN_EN_DELAY.
+# worst scan_en delay to the SE pins and holds it under the tree's budget, SCAN_EN_BUDGET.
 
 FLAT_BUILD ?= $(CHECK_BUILD)/flat
 FLAT_SLICE_ODB ?= $(FINAL_SLICE_ODB)
@@ -259,7 +261,7 @@ flat-timing:
 	      sdc=$$([ $$mode = func ] && echo "$(FLAT_SDC_func)" || echo "$(FLAT_SDC_shift)"); \
 	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC="$$sdc" FLAT_DIR=$(FLAT_SPEF) FLAT_OUT=$(FLAT_BUILD) \
 	        FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICES="$(FLAT_SLICES)" FLAT_THREADS=$(FLAT_THREADS) \
-	        FLAT_SCAN_EN_LIMIT=$(SCAN_EN_DELAY) \
+	        FLAT_SCAN_EN_LIMIT=$(SCAN_EN_BUDGET) \
 	        sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	      grep -E '^(PASS|FAIL|INFO) ' $$log || true; \
 	      grep -q -E '^[0-9]+ passed, 0 failed$$' $$log \
