@@ -20,9 +20,11 @@ set supply 0.7
 set block [ord::get_db_block]
 
 # POWER
-# Each slice at 2 W/mm2, its eight banks included, and each top SRAM at its active power; the
-# SRAM's own Liberty power comes on top, which overstates it a little
-set slice_density 2.0e-6
+# Each slice at 2.75 W/mm2, its eight banks included, which is the slice's own func power at
+# sign-off (50.4 mW). At the plan's 2 W/mm2 the estimate read a quarter under sign-off's drop.
+# Each top SRAM is at its active power, and its own Liberty power comes on top, which overstates
+# it a little.
+set slice_density 2.75e-6
 set sram_power 3.0e-3
 set dbu [$block getDbUnitsPerMicron]
 set set_power 0.0

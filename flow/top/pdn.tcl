@@ -27,10 +27,13 @@ set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 # TOP GRID
-# Every 10 um a VDD strap and a VSS strap straddle a line through the bump lattice, so that
-# M8 and M9 pass under every bump row and column and under every pad of either rail
-set mesh_pitch 10.0
-set mesh_width 1.6
+# Every 5 um a VDD strap and a VSS strap straddle a line through the bump lattice, so that
+# M8 and M9 pass under every bump row and column and each 16 um pad lies over three straps of
+# its rail. At 1.5 um and the deck's 1 um spacing for wide metal, each rail takes 30% of both
+# layers. With 1.6 um straps every 10 um the M9 under the pads and the M8 around them took half
+# of the drop at the slices' centres.
+set mesh_pitch 5.0
+set mesh_width 1.5
 set mesh_spacing 1.0
 set mesh_x_offset [expr {fmod($bump_x0 - $mesh_spacing / 2.0 - $mesh_width - $core_x, $mesh_pitch)}]
 set mesh_y_offset [expr {fmod($bump_y0 - $mesh_spacing / 2.0 - $mesh_width - $core_y, $mesh_pitch)}]
@@ -40,8 +43,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 pairs every 5.4 um: at 10.8 um the step from the mesh down onto the slices' M6 pins alone
-# took the drop over the top's share
+# M7 pairs every 5.4 um in the spine, channels and margins. The slices' grid replaces them over
+# the slices
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_y_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_x_offset
@@ -58,9 +61,16 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# M7 straps land on the slices' M6 supply pins
-define_pdn_grid -name slices -macro -cells rop_slice -voltage_domains CORE
+# The drop analysis draws a slice's whole current at its centre line, from each M6 supply pin, so
+# the M7 pairs are placed from the slice's own origin with a VDD and VSS pair 0.32 um either side
+# of that line. On the core grid's pitch the nearest strap stood up to 3.3 um away, a different
+# distance for each slice, and the current along the 0.288 um pins took a third of the drop.
+define_pdn_grid -name slices -macro -cells rop_slice -voltage_domains CORE -starts_with POWER
+set slice_width [expr {[[[ord::get_db] findMaster rop_slice] getWidth] / double($dbu)}]
+set slice_pair_offset [expr {fmod($slice_width / 2.0 - 0.32, 5.4)}]
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset $slice_pair_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # SRAMS
 define_pdn_grid -name srams -macro -cells $macro_names -voltage_domains CORE -halo {2 2 2 2}
@@ -141,6 +151,7 @@ foreach net_name {VDD VSS} {
 set report [open $top_build/reports/pdn.rpt w]
 puts $report "bumps: $columns columns x $rows rows at $bump_pitch um, pad $pad_size um, VDD [dict get $bump_count VDD], VSS [dict get $bump_count VSS]"
 puts $report "M8 and M9 straps: $mesh_width um, a VDD and VSS pair every $mesh_pitch um"
+puts $report "M7 over the slices: a VDD and VSS pair every 5.4 um from the slice's centre line"
 close $report
 
 write_db $top_build/3_pdn.odb
