@@ -296,3 +296,79 @@ after the clock tree (slice runs 6 and 7), in about 4 minutes of simulation
 each, and on its final netlist (slice run 12) in 238 s. The top with four
 slices compiles but has not been simulated with the capture and has no final
 netlist, so case 5 is not closed.
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (slice run 18, top run 25) was read against the plan,
+and each miss of its sign-off and of the project's checks was traced to a
+cause in the plan or the flow. None of them changes the architecture, so no
+fresh review of the plan was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The top's register clock arrivals spread from 856 to 1,130 ps at SS.
+       The port registers sit 127.7 ps from their mean against 50 ps, clock
+       slew reaches 162.3 ps at TT, and every hold miss has a late capture
+       clock. The builder hangs stray registers on long branch nets,
+       balances gated branches coarsely, and its clock wires come out slower
+       once routed (206 ps of slew at global route in top run 26).
+     - serious
+     - Open. Balancing steps after the builder were tried (run record Top:
+       clock tree balance after the builder) and left out of the flow. The
+       trunk to the slices, split leaves in the spine and routed clock wires
+       remain to be built.
+     - signoff ``clocks``, ``slack``
+   * - 2
+     - The slice's timing views give every input pin a scalar setup
+       constraint and no slew limit. One inverter drives the same
+       ``cfg_clear_color`` bit of all four slices on a 130.5 fF net, which
+       arrives at slice 0 with 1,221 ps of slew, and neither the top's flow
+       nor its sign-off sees it (-395 ps in flat timing).
+     - serious
+     - Each input pin of the views carries the kit's 320 ps max transition,
+       so the top's repair buffers such nets.
+     - ``make flat-timing``, signoff ``electrical``
+   * - 3
+     - ``scan_en`` reaches the top's flops through 34 buffers in series,
+       4,335.7 ps at SS, over the 2 ns that the scan simulation allows the
+       tester.
+     - serious
+     - Each level builds a clustered tree of three levels after global
+       placement (660.8 ps at SS at the top after repair, top run 26), with
+       a 1.5 ns budget that flat timing holds (plan, section Scan enable).
+     - ``make flat-timing``, ``make sim-scan``
+   * - 4
+     - The IR script scaled the shift drop to 1.25 times the functional power
+       and took the functional activity as an estimate, so neither workload
+       was judged at its own power with its own activity.
+     - moderate
+     - Each workload is judged at 1.25 times its own power, in one table for
+       both modes, and the functional activity comes from the bench's
+       workload on the final netlists.
+     - ``make ir-shift``
+   * - 5
+     - The top was built on the slice abstract from the slice's global route,
+       whose obstructions end 1.7 um short of the final one, and final stages
+       mended the routed top for it.
+     - serious
+     - The top reads only the views written from the slice's final layout,
+       and those mending stages left the chain.
+     - signoff ``macros``
+   * - 6
+     - The grid's rail vias between M1 and M2, one cut every 5.4 um, came out
+       as single-cut vias without M1 end enclosure on rail pieces shorter
+       than 5.4 um, and the router took them for 14,042 signal pins
+       (V1.M1.EN.1).
+     - serious
+     - Rail vias every 2.7 um, so every piece has two cuts at least, and the
+       grid stage stops on any single-cut V1 via.
+     - signoff ``drc``, grid stage check FLW-0420

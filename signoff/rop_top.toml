@@ -1,9 +1,9 @@
 include = "signoff/rop_top.limits.toml"
 design = "designs/rop_top.json"
 
-# The final stage's database (the detailed route with the scan port buffers renamed and the
-# nets over the slices' margins routed again) and its GDS. An earlier stage can be judged with
-# -D stage=6_cts, which leaves the layout checks without their files.
+# The final stage's database (the routed ECO with the final threshold swap) and its GDS. An
+# earlier stage can be judged with -D stage=8_route, or -D stage=6_cts, which leaves the layout
+# checks without their files.
 [vars]
 stage = "9_final"
 

@@ -52,7 +52,8 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
 # and a continuous array is millions of cuts to the IR solver. At 5.4 um the rail pieces between
 # macros shorter than that took single-cut vias without M1 end enclosure, and the router used them
 # on signal pins (V1.M1.EN.1 at sign-off). At 2.7 um every piece of 2.9 um or more gets two cuts.
-add_pdn_connect -grid top -layers {M1 M2} -cut_pitch 2.7
+set rail_via_pitch [expr {[info exists ::env(RAIL_VIA_PITCH)] ? $::env(RAIL_VIA_PITCH) : 2.7}]
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch $rail_via_pitch
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # pdngen's own cut pitches break the deck's via spacing on V6 and V8

@@ -22,6 +22,11 @@ while read -r name stage message; do
   log=$build/$stage.log
   export DESIGN=rop_top BUILD_DIR=$build MACROS="$macros" SLICE_VIEWS=$folder
   export SDC=constraints/rop_top_flow.sdc
+  # A case may set variables of its own, such as a stage setting it breaks
+  unset RAIL_VIA_PITCH
+  if [ -f "$folder/env" ]; then
+    source "$folder/env"
+  fi
   case $stage in
     synth)
       TOP_RTL="rtl/common/rop_pkg.sv $folder/rop_top.sv" SLICE_RTL=rtl/common/rop_pkg.sv \
