@@ -210,6 +210,7 @@ include flow/top/top.mk
 -include model/model.mk
 include scripts/checks.mk
 include flow/common/handoff.mk
+include scripts/workload.mk
 -include tb/bench.mk
 
 # CONTINUOUS INTEGRATION

@@ -89,6 +89,7 @@ selftest_lane() {
   step reset4 make --no-print-directory sim-reset4
   step check_selftest make --no-print-directory check-selftest
   step closing_selftest make --no-print-directory test-closing-checks
+  step workload_selftest make --no-print-directory sim-workload-selftest
 }
 
 # FUNCTION
@@ -108,7 +109,7 @@ passed=0
 failed=0
 failures=""
 for name in bench_selftest slice_gpl slice_place slice_early slice_floorplan slice_views top_synth top_early \
-  reset4 check_selftest flow_selftest closing_selftest scan_netlist scan_selftest slice_function top_function; do
+  reset4 check_selftest flow_selftest closing_selftest workload_selftest scan_netlist scan_selftest slice_function top_function; do
   if [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
   else

@@ -64,6 +64,7 @@ if [ $top_built = 1 ]; then
   step sim_reset4 make sim-reset4
   step sim_scan make sim-scan
   step flat_timing make flat-timing
+  step sim_workload make sim-workload
   step ir_shift make ir-shift
 fi
 
