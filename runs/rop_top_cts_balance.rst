@@ -57,3 +57,27 @@ What was not done: the trunk from ``clk`` to the slices' pins, buffered or
 split leaves in the spine for slew, and a shorter insertion (about 855 ps at
 SS). None of the trial steps entered the flow, so top runs 26 and 27 build
 the stock tree.
+
+Clock wires at global route
+---------------------------
+
+In top run 26 (the stock tree, on the placement above) the tree reads well
+after its repair and poorly once routed globally:
+
+============================= ================= =================
+At SS                         After the tree    At global route
+============================= ================= =================
+top registers, late range     806.8-981.0 ps    880.0-1,179.2 ps
+worst clock pin slew          96.7 ps           206.2 ps
+hold WNS before its repair    +9.8 ps (FF)      -129.1 ps
+============================= ================= =================
+
+The worst clock pin there, ``u_meta_cache.g_response[3].data_n[54]``, hangs
+on a leaf net of 8 registers within 58 x 28 um. Its driver stands at (277,
+143) um and the register at (314, 134), but the global route goes 55 um
+south on M5 to y 87, east on M6 and back north on M5, a detour of about
+100 um through the spine's middle. Clock nets are routed with the signals and
+no priority, so they detour around the congestion of the spine like any
+other net. The hold repair at global route then covered the late clocks with
+buffers, up to 8.12% of the top's cell area. Routing the clock nets first,
+or reserving tracks for them in the middle of the spine, is the next step.

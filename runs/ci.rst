@@ -1,0 +1,29 @@
+CI dry runs
+===========
+
+Each dry run ran ``.ci/run`` on a clean clone of main with an empty HOME.
+
+========= ============================================ ======== ================ ===================================
+Commit    Change                                       Steps    Time             Beside it
+========= ============================================ ======== ================ ===================================
+0cb10c8   first full step list                         16 of 16 about 26 min     nothing
+d789415   scan capture period, ``scan_en`` delay check 16 of 16 47.5 min         detailed route on 10 threads
+85fa0a9   ECO stages                                   16 of 16 74 min           two ECO rounds
+0ae6c46   scan tracer's tied-SI rule                   16 of 16 about 27 min     the top's sign-off run
+f7108b6   the top's final stages                       16 of 16 about 35 min     the top's sign-off run
+de9b197   stitching's port buffer names                16 of 16 36 min           the slice's flow
+25669c2   pending list of the top's whole run          16 of 16 2,266 s          nothing
+1097e2a   docs, pending and picture                    16 of 16 2,158 s          nothing
+187fe06   steps in parallel lanes, workload self-test  17 of 17 1,010 s          the top's global route (load 20)
+========= ============================================ ======== ================ ===================================
+
+Up to 1097e2a the steps ran one after another beside the two function runs
+(``signoff --only lock,design,bench,coverage,mutants`` at ``-j 3`` each). The
+long pole was the slice's flow through global placement (553 s) followed by
+its placement and the scan self-test (657 s, three simulations in a row).
+From 187fe06 the steps run in lanes: the slice's flow with the steps that
+read its databases, the top's synthesis and early check, the self-tests that
+build their own inputs, and the function runs at ``-j 6`` (top) and ``-j 3``
+(slice). The scan self-test's three cases run side by side (275 s). At
+187fe06 the step times were slice_gpl 557 s, top_function 972 s,
+slice_function 833 s, scan_selftest 275 s and flow_selftest 225 s.
