@@ -38,6 +38,20 @@ unset_path_exceptions -hold -from [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# HOLD ON THE NEW ROUTES
+# Legalizing the hold buffers moves flops, and their rerouted clock leaves cost
+# some scan paths up to 9 ps, so hold is repaired again here. The 9 ps margin
+# covers 2 to 3 ps lost in detailed routing and 4 to 6 ps in flat timing at the top.
+estimate_parasitics -global_routing
+unset_dont_use $hold_cells
+set_false_path -hold -from [get_ports scan_en]
+repair_timing -hold -hold_margin 9 -max_buffer_percent 25
+set_dont_use $hold_cells
+unset_path_exceptions -hold -from [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
 check_placement -verbose
 
 # ANTENNAS

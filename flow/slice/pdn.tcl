@@ -16,17 +16,28 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# One more pair just inside each end of the rows beside the bank columns, whose
+# rails otherwise run up to 3.7 um from the nearest via stack.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 92.0 -offset 19.24
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # BANKS
-# The fakeram supply pins are M4 bars across the whole macro. The core's M5
-# straps pass over the banks (their obstructions stop at M4) and drop onto
-# them.
-define_pdn_grid -name banks -macro -cells fakeram7_128x64 -halo {2.16 2.16 2.16 2.16}
+# A bank draws about 4.8 mW (its Liberty power and the 2.0 mW added for IR)
+# through 28 M4 bars a rail, 0.096 um wide. Its own M5 pairs of 0.408 um every
+# 2.16 um keep every bar within about 1 um of a cut, and each wide strap takes
+# many V5 cuts up to the M6 pins. The first pair stands 0.9 um in from the
+# bank's west edge, so no strap lies over the pin column of an east bank.
+# The halo is kept well under the 2.16 um placement halo. At 2.16 um the outer
+# rails of the rows between two banks got no via stack in the bank columns, and
+# their cells drew VSS along 20 um of M1 and M2 rail.
+define_pdn_grid -name banks -macro -cells fakeram7_128x64 -halo {0.54 0.54 0.54 0.54} \
+  -grid_over_boundary
+add_pdn_stripe -grid banks -layer M5 -width 0.408 -spacing 0.096 -pitch 2.16 -offset 1.1
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 

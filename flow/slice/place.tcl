@@ -6,6 +6,18 @@ source $kit_dir/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_R *_ASAP7_75t_SL]
 
+# SCAN ENABLE TREE
+# Placement's repair would chain scan_en through buffers in series. The tree starts at the port
+# buffer, which stays.
+source [file dirname [info script]]/../common/fanout_tree.tcl
+set scan_enable_port [[ord::get_db_block] findBTerm scan_en]
+set port_loads [[$scan_enable_port getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  utl::error FLW 142 "scan_en has no port buffer of its own"
+}
+set scan_enable_root [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+build_fanout_tree [$scan_enable_root getName] BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L 20 scan_en_tree
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

@@ -136,6 +136,56 @@ proc chain_end {index chain_net} {
   [signal_iterm $buffer OUTPUT] connect $net
 }
 
+# Clock domain of a flop before the tree: the cell that drives its clock pin
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return port
+}
+
+# Flops grouped by clock domain, groups in order of their mean y, each group
+# run as a serpentine so that consecutive groups meet at their ends.
+proc order_by_domain {flops decreasing} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_domain [lindex $flop 0]] $flop
+  }
+  set keyed {}
+  dict for {domain members} $groups {
+    set sum 0
+    foreach flop $members { incr sum [lindex $flop 2] }
+    lappend keyed [list $domain [expr {$sum / [llength $members]}]]
+  }
+  set keyed [lsort -integer -index 1 {*}[expr {$decreasing ? "-decreasing" : ""}] $keyed]
+  set result {}
+  set flip $decreasing
+  foreach entry $keyed {
+    set members [dict get $groups [lindex $entry 0]]
+    set result [concat $result [lsort -integer -index 2 {*}[expr {$flip ? "-decreasing" : ""}] $members]]
+    set flip [expr {!$flip}]
+  }
+  return $result
+}
+
+# Flops in bands of 13.5 um along the chain's direction, grouped by clock
+# domain inside each band, so a domain change costs no more than one band.
+proc order_by_band {flops decreasing} {
+  set band_height 13500
+  set bands [dict create]
+  foreach flop $flops {
+    dict lappend bands [expr {[lindex $flop 2] / $band_height}] $flop
+  }
+  set result {}
+  foreach band [lsort -integer {*}[expr {$decreasing ? "-decreasing" : ""}] [dict keys $bands]] {
+    set result [concat $result [order_by_domain [dict get $bands $band] $decreasing]]
+  }
+  return $result
+}
+
 # FLOPS BY PLACEMENT
 # The chains take equal shares of the flops in stripes from west to east,
 # the order of their pins along the north edge. Each chain runs south down
@@ -157,8 +207,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set end [expr {($index + 1) * $total / $chain_count}]
   set stripe [lsort -integer -index 1 [lrange $flops $start [expr {$end - 1}]]]
   set half [expr {[llength $stripe] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $stripe $half end]]
+  set down [order_by_band [lrange $stripe 0 [expr {$half - 1}]] 1]
+  set up [order_by_band [lrange $stripe $half end] 0]
   lappend chains [lmap flop [concat $down $up] {lindex $flop 0}]
   set start $end
 }
