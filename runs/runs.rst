@@ -31,6 +31,9 @@ slice     15    97e65a9         clock tree   +15.5     0         +0.3      \-   
 slice     16    97e65a9         global route +2.3      0         -4.1      0          \-    10,804   runs.rst
 slice     17    97e65a9         detail route \-        \-        \-        \-         0     10,804   runs.rst
 slice     18    97e65a9         final        +10.3     0         -6.5      \-         0     10,804   runs.rst
+slice     19    17c5100         placement    +32.9     0         +9.2      \-         \-    9,865    rop_slice_grid
+slice     19    17c5100         clock tree   +18.8     0         +3.1      \-         \-    10,679   rop_slice_grid
+slice     19    17c5100         global route -4.5      -4.5      +6.7      0          \-    10,849   rop_slice_grid
 top       1-4   before ee25a61  placement    -681 to   see       \-        \-         \-    82,695   rop_top, rop_top_first_place
                                              -151.8    rop_top
 top       5     before d10e456  placement    -96.0     -9,394    \-        \-         \-    82,227   rop_top_place
@@ -54,6 +57,11 @@ top       22    68c12b2         global route -55.3     -366.4    -50.7     0    
 top       23    68c12b2         detail route \-        \-        \-        \-         0     \-       runs.rst
 top       24    68c12b2         route fix    -58.0     -4,632.2  -44.8     \-         0     \-       runs.rst
 top       25    68c12b2         final        -43.2     -179.8    -44.8     \-         0     \-       runs.rst, rop_top_final
+top       26    11404cc         placement    0.0       0         \-        \-         \-    81,232   runs.rst
+top       26    11404cc         clock tree   -19.0     -86.4     +9.8      \-         \-    \-       rop_top_cts_balance
+top       26    11404cc         global route -110.8    -879.0    -3.9      0          \-    \-       rop_top_cts_balance
+top       27    786b81a         placement    -0.6      -0.6      \-        \-         \-    81,221   rop_top_grid
+top       27    786b81a         clock tree   -29.8     -203.3    +9.7      \-         \-    \-       rop_top_grid
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -157,3 +165,14 @@ While the top's run began, a third try of the slice's ECO round
 474 hold cells at FF (a 5 ps margin) and was stopped after about 25
 minutes, in its router's pin access, to leave the cores to sign-off; it
 wrote no database.
+
+Top run 26 is the first build of the top from its floorplan on the slice's
+final views (slice run 18), with the 320 ps input slew limit on the views,
+the rail vias of two cuts at least (no single-cut V1 via after the grid
+stage, so the grid check passes), the port buffers at their pins and the
+``scan_en`` tree, on the old supply grid and the stock clock tree. Top run 27
+is the same chain with the supply grid to the IR budget (786b81a), built in a
+folder of its own to judge the grid's effect on placement and the tree.
+Slice run 19 is the slice's flow of 17c5100 (the banks' grid, banded scan
+chains, the ``scan_en`` tree and the second hold repair) through global route,
+also in a folder of its own; the slice's final layout remains run 18.
