@@ -81,3 +81,38 @@ no priority, so they detour around the congestion of the spine like any
 other net. The hold repair at global route then covered the late clocks with
 buffers, up to 8.12% of the top's cell area. Routing the clock nets first,
 or reserving tracks for them in the middle of the spine, is the next step.
+
+The detours come from a band under the slices' south edges (y 100 to 150 um,
+x 210 to 380 um), where every horizontal layer is at the router's derated
+capacity: across a cut at x 300 um, each 5 um of height carries 57 to 79 M4
+routes against 78 usable tracks, 35 to 47 on M6 against about 55, and 62 to
+88 on M2 against about 103, while there are free tracks at y 85 to 95. The
+router took 11 extra rounds to reach no overflow and moved whichever nets were
+cheapest, clock nets among them: all 20 worst detours start from pins at y 106
+to 143 and go south to y 79 to 98, nine of them trunk nets. 54 clock nets
+detour by more than 10 um, 2,940 um in all. The clock layer range binds only
+clock nets that drive no register, so the leaf nets route as signals.
+
+Two changes were judged by the global route alone (no repair) on a copy of
+run 26's tree database, at 4 threads; the unchanged rerun matched run 26
+exactly.
+
+=============================================== ============= ============= =============
+Before repair                                   Stock         M4 to M7 at   Clock range
+                                                              0.10          M2 to M7
+=============================================== ============= ============= =============
+top registers' clock arrival at SS (ps)         879.9-1,179.2 821.4-1,094.7 918.7-1,213.5
+worst clock pin slew, SS / TT (ps)              206.2 / 194.3 172.9 / 154.2 261.7 / 249.5
+clock pins over 60 ps, SS / TT                  112 / 42      89 / 24       119 / 39
+hold WNS at FF (ps), TNS at FF (ps)             -129.1,       -110.6,       -140.0,
+                                                -38,304       -14,341       -72,591
+setup WNS at SS (ps)                            -243.1        -182.4        -226.2
+clock nets detouring over 10 um, in all         54, 2,940 um  37, 1,673 um  53, 2,717 um
+total wirelength (um)                           1,160,341     1,097,862     1,167,328
+=============================================== ============= ============= =============
+
+The global route now derates M4 to M7 by 0.10 and keeps 0.25 on M2 and M3 for
+pin access. It improves every figure but leaves 37 detours (up to 96 um) and
+clock slew over the limit, which needs split leaves in the spine. Whether the
+detailed router copes with M4 near 90% of its tracks in the band is not
+checked.

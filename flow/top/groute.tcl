@@ -2,6 +2,7 @@ source [file dirname [info script]]/setup.tcl
 
 load_top_corners $top_build/6_cts.odb
 set_top_rc
+# The clock range binds only clock nets that drive no register, so leaf nets route as signals
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The constraints are read on placement parasitics, so that the router knows the clock nets
@@ -13,7 +14,10 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 # M8 and M9 carry only the supply mesh. The router stops after 30 rounds with whatever overflow
 # is left, which the report then gives, rather than fail after 50 rounds of 45 s each.
-set_global_routing_layer_adjustment M2-M7 0.25
+# M4 to M7 are derated by only 0.10. At 0.25 every horizontal layer was full under the slices'
+# south edges, and the router moved clock nets, which have no priority, up to 45 um south.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $top_build/reports/congestion.rpt
