@@ -66,3 +66,11 @@ The grid stage takes 155 s against 79 s under the same load. Not yet run on
 the new grid: sign-off's drop, DRC and routing, the shift workload and current
 density. The estimate was run on a copy of the current floorplan (scratch
 folder), in the sessions pdn, ir_power (52 s) and ir (300 s).
+
+Top run 27 built the chain with this grid through global route (the stock
+tree). The grid stage passed its rail via check, and the global route ended
+with no overflow on 1,170,553 um of wire, 0.9% more than top run 26 on the
+old grid (1,160,341 um); M7 carries 1.73% against 1.62%. Before its repair the
+top's registers arrived at 856.3 to 1,133.1 ps at SS with 203.9 ps of worst
+clock slew, as in run 26 (the clock detours of ``rop_top_cts_balance``). Its
+detailed route and sign-off's drop on the new grid have not been run.
