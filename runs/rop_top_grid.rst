@@ -74,3 +74,6 @@ old grid (1,160,341 um); M7 carries 1.73% against 1.62%. Before its repair the
 top's registers arrived at 856.3 to 1,133.1 ps at SS with 203.9 ps of worst
 clock slew, as in run 26 (the clock detours of ``rop_top_cts_balance``). Its
 detailed route and sign-off's drop on the new grid have not been run.
+After its repair at global route, run 27 reads -64.9 ps setup and -13.8 ps
+hold, with hold buffers at 9.38% of the top's cell area, over the 8% bar: the
+late routed clocks again set the hold repair.
