@@ -1,0 +1,57 @@
+Top run 26: built from the floorplan on the slice's final views
+================================================================
+
+The top was built again from its floorplan (``make gds-top THREADS=6`` from
+11404cc and cac04a1, the flow of 53b3bb4 with the ``scan_en`` tree) on the
+views written from the slice's final layout (slice run 18): the abstract,
+and a timing model a corner, each input pin limited to 320 ps. It keeps the
+old supply grid and the stock clock tree.
+
+Stages
+------
+
+- Grid: every M1 to M2 rail via has two cuts at least (the generated vias
+  hold 2 to 216 cuts at a 2.7 um pitch), so the grid check passes.
+- Placement: 904 port buffers moved to their pins; the ``scan_en`` tree took
+  8,166 loads under three levels and replaced 219 chained buffers; setup
+  met (WNS 0.0 ps).
+- Clock tree and repair: setup -19.0 ps, hold +9.8 ps, registers 806.8 to
+  981.0 ps at SS, hold buffers 4.65%.
+- Global route: no overflow. The clock nets detour (``rop_top_cts_balance``),
+  so the registers arrive at 880.0 to 1,179.2 ps and the hold repair takes the
+  hold buffers to 8.12%; setup -110.8 ps after repair, on an input from
+  ``md_rsp_data[41]`` whose wire to the cache's response register reads
+  761 ps of slew after the incremental route.
+- Detailed route: no violation after six passes (19,485, 3,159, 2,341, 72,
+  3, 3, 0), 4,692 s at 6 threads, 13.4 GB. Every signal via on V1 is the
+  kit's ``VIA12`` (114,577 in the DEF's nets, none of the rail vias, where
+  run 25's router took the grid's single-cut via 14,042 times).
+- On the extracted parasitics of the routed database: setup -59.7 ps (TNS
+  -7,951.4 ps), hold -23.0 ps, registers 824.6 to 1,184.7 ps, worst clock
+  pin slew 224.6 ps.
+
+ECO
+---
+
+The ECO stage repaired 141 slew violations with 117 buffers, and inserted
+only 9 hold buffers for 282 hold endpoints (its 5% buffer limit), touching
+1,306 nets, whose 927 wires it destroyed. Its detailed route then left 9,202
+violations after the first pass, as the ECO of run 17 did, since the router
+works over the whole top and not only the touched nets; it then fell to 500,
+283, 7 and 0, so the ECO's database routes clean (about 40 minutes at 6
+threads, beside sign-off's run on the detailed route).
+
+Sign-off on the detailed route
+------------------------------
+
+``signoff run signoff/rop_top.toml -D stage=8_route --only
+drc,routing,slack,clocks,electrical,macros,grid -j 8`` on the GDS streamed
+from ``8_route.def`` (``build/signoff_top26_route``): grid passes 7 of 7
+items (2,475 s). When this record was written, DRC had read 88 of its
+windows and the other checks had not ended. In those windows no
+V1.M1.EN.1 marker stands (run 25 had 31 on its sample), but rules appear
+that run 25's sample did not show, all in the spine: M4.W.5 (108 markers,
+near 226.7, 122.8 um), GCUT.AUX.1 (64) and 5,094 markers of a rule without a
+name among dense AO222x2 and AOI21x1 cells near (168 to 179, 139 to 146) um,
+M3.W.1 and M3.A.1 (32 each), M2.A.1 (24), V1.M2.EN.2 (14) and M2.W.1 (3).
+Whether run 25's sample missed them or run 26 made them was not found.
