@@ -39,7 +39,10 @@ only 9 hold buffers for 282 hold endpoints (its 5% buffer limit), touching
 violations after the first pass, as the ECO of run 17 did, since the router
 works over the whole top and not only the touched nets; it then fell to 500,
 283, 7 and 0, so the ECO's database routes clean (about 40 minutes at 6
-threads, beside sign-off's run on the detailed route).
+threads, beside sign-off's run on the detailed route). On the ECO's
+extracted parasitics the final stage's SLVT swap reads -131.9 ps of setup at
+SS on 7 endpoints it cannot mend (377 cells swapped), against -59.7 ps before
+the ECO: the rerouted nets came out longer. Which paths those are was not read.
 
 Sign-off on the detailed route
 ------------------------------
@@ -47,8 +50,27 @@ Sign-off on the detailed route
 ``signoff run signoff/rop_top.toml -D stage=8_route --only
 drc,routing,slack,clocks,electrical,macros,grid -j 8`` on the GDS streamed
 from ``8_route.def`` (``build/signoff_top26_route``): grid passes 7 of 7
-items (2,475 s). When this record was written, DRC had read 88 of its
-windows and the other checks had not ended. In those windows no
+items (2,475 s). When this record was written, routing, clocks, macros and
+DRC had not ended; DRC had read 130 of its windows.
+
+=================================== =================== ===================
+Item                                Run 25, final       Run 26, detailed
+                                    (whole run)         route (this run)
+=================================== =================== ===================
+setup, func, SS                     -43.2 ps, 12 ends   -59.7 ps, 592 ends
+hold, func, SS / TT / FF            -44.8 / -40.7 /     -23.0 / -8.0 /
+                                    -44.5 ps            -21.8 ps
+slew, SS / TT / FF (pins over)      639 / 65 / 77       78 / 26 / 16
+capacitance (pins over)             4                   0
+output setup, func, SS              met                 -37.4 ps, 9 ends
+removal, shift, SS                  met                 -11.9 ps, 2 ends
+=================================== =================== ===================
+
+The worst slew pin is now ``u_steering.g_lane[3].a_data_n[75]/D`` (557.2 ps
+at SS), and the worst hold pairs are the input stage's pin registers, as
+before. The removal miss is ``presetn`` into the APB reset synchronizer
+(``u_clock_reset.u_apb_reset_sync.stage_1``). Run 26's detailed route is
+not the final stage; run 25's figures are its final stage's. In those windows no
 V1.M1.EN.1 marker stands (run 25 had 31 on its sample), but rules appear
 that run 25's sample did not show, all in the spine: M4.W.5 (108 markers,
 near 226.7, 122.8 um), GCUT.AUX.1 (64) and 5,094 markers of a rule without a
