@@ -77,3 +77,13 @@ near 226.7, 122.8 um), GCUT.AUX.1 (64) and 5,094 markers of a rule without a
 name among dense AO222x2 and AOI21x1 cells near (168 to 179, 139 to 146) um,
 M3.W.1 and M3.A.1 (32 each), M2.A.1 (24), V1.M2.EN.2 (14) and M2.W.1 (3).
 Whether run 25's sample missed them or run 26 made them was not found.
+
+Project checks on the final stage
+---------------------------------
+
+On run 26's final database (``9_final``, after the ECO and the SLVT swap)
+with slice run 18: ``make check-floorplan`` passes 37 of 37 items (the scan
+chains 8 of 1,014 to 1,015 flops), ``make pin-order`` passes (685 south pins
+in 8 groups in the integration notes' order), and ``make check-cells`` fails
+the top's hold buffers: 5,511 cells, 8.47% of the cell area against 8%
+(SLVT 3.53%). The late routed clocks set that share (``rop_top_cts_balance``).

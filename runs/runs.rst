@@ -60,7 +60,8 @@ top       25    68c12b2         final        -43.2     -179.8    -44.8     \-   
 top       26    11404cc         placement    0.0       0         \-        \-         \-    81,232   runs.rst
 top       26    11404cc         clock tree   -19.0     -86.4     +9.8      \-         \-    \-       rop_top_cts_balance
 top       26    11404cc         global route -110.8    -879.0    -3.9      0          \-    \-       rop_top_cts_balance
-top       26    11404cc         detail route -59.7     -7,951.4  -23.0     \-         0     \-       runs.rst
+top       26    11404cc         detail route -59.7     -7,951.4  -23.0     \-         0     \-       rop_top_run26
+top       26    11404cc         ECO, final   -131.9    \-        \-        \-         0     \-       rop_top_run26
 top       27    786b81a         placement    -0.6      -0.6      \-        \-         \-    81,221   rop_top_grid
 top       27    786b81a         clock tree   -29.8     -203.3    +9.7      \-         \-    \-       rop_top_grid
 top       27    786b81a         global route -64.9     -1,869.1  -13.8     0          \-    \-       rop_top_grid

@@ -32,7 +32,7 @@ and repaired by the ECO stage without a violation.
 |---|---|---|---|
 | Setup | met at SS, 5% OCV, 30 ps | slice +10.3 ps; top -43.2 ps (12 endpoints, `u_combiner.owner[0]` into a clock gate's enable, whose clock comes 440 ps before the launch flop's) | 68c12b2: slice run 18, top run 25, whole sign-off |
 | Hold | met at SS and FF in both modes | slice -6.5 ps at FF (32 scan paths); top -44.8 ps at SS (register pairs with a late capture clock) | 68c12b2: slice run 18, top run 25 |
-| Hold buffers | under 8% of cell area | slice 5.28%, top 7.99% (`make check-cells`) | 68c12b2: slice run 18, top run 25 |
+| Hold buffers | under 8% of cell area | slice 5.28%, top 7.99% (`make check-cells`); top run 26 8.47% (fails), set by the late routed clocks | 68c12b2: slice run 18, top run 25; 11404cc: top run 26 |
 | Clock slew | 60 ps at TT | slice 39.3 ps; top 162.3 ps, port registers 127.7 ps from their mean against 50 ps | 68c12b2: slice run 18, top run 25 |
 | `scan_en` delay | the tester's 2 ns stop around a change | top 4,335.7 ps at SS through 34 buffers in series on run 25; a clustered tree gives 660.8 ps at SS after placement's repair, against a 1.5 ns budget (plan, Scan enable) | run 25 (`make flat-timing`); 11404cc: top run 26, placement |
 | IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off on run 25 and run 18: top 2.912% VDD, slice 0.548% VDD at the workload's own power (both over their share). `make ir-shift` with the bench's workload on the final netlists: top 2.286% and total 2.555% at 1.25 times (pass), slice 0.684% (fails 0.5%). New grids: top estimate 2.96% to 1.17% VDD; slice 0.55% to 0.15% (sign-off's drop script on slice run 18's placement with the new grid, a scratch run) | 187fe06: `runs/ir_both_modes.rst`; 786b81a: `runs/rop_top_grid.rst`; `runs/rop_slice_grid.rst` |
