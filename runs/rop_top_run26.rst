@@ -87,3 +87,12 @@ chains 8 of 1,014 to 1,015 flops), ``make pin-order`` passes (685 south pins
 in 8 groups in the integration notes' order), and ``make check-cells`` fails
 the top's hold buffers: 5,511 cells, 8.47% of the cell area against 8%
 (SLVT 3.53%). The late routed clocks set that share (``rop_top_cts_balance``).
+
+``make flat-timing`` on both final netlists (top run 26's ``9_final`` and
+slice run 18) had finished func at SS when this record was written: setup
+-120.2 ps (TNS -395.1 ps), hold -8.2 ps; from the top into the slices setup
+-47.3 ps at ``u_slice3/rsp_color[3]_reg/D`` (run 25: -395.0 ps into the
+``clear_color`` registers, which the views' input slew limit now lets the
+top's repair see) and hold +68.9 ps; from the slices into the top setup
++60.8 ps and hold +14.4 ps (run 25: -42.1 ps). The other modes and corners,
+and the ``scan_en`` delay against its 1.5 ns budget, had not ended.

@@ -30,7 +30,7 @@ and repaired by the ECO stage without a violation.
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +10.3 ps; top -43.2 ps (12 endpoints, `u_combiner.owner[0]` into a clock gate's enable, whose clock comes 440 ps before the launch flop's) | 68c12b2: slice run 18, top run 25, whole sign-off |
+| Setup | met at SS, 5% OCV, 30 ps | slice +10.3 ps; top -43.2 ps (12 endpoints, `u_combiner.owner[0]` into a clock gate's enable, whose clock comes 440 ps before the launch flop's). Flat timing into the slices: -395.0 ps on run 25 (a 1,221 ps slew the views hid), -47.3 ps on top run 26 built on views with the input slew limit | 68c12b2: slice run 18, top run 25, whole sign-off; top run 26, `make flat-timing` (func SS) |
 | Hold | met at SS and FF in both modes | slice -6.5 ps at FF (32 scan paths); top -44.8 ps at SS (register pairs with a late capture clock) | 68c12b2: slice run 18, top run 25 |
 | Hold buffers | under 8% of cell area | slice 5.28%, top 7.99% (`make check-cells`); top run 26 8.47% (fails), set by the late routed clocks | 68c12b2: slice run 18, top run 25; 11404cc: top run 26 |
 | Clock slew | 60 ps at TT | slice 39.3 ps; top 162.3 ps, port registers 127.7 ps from their mean against 50 ps | 68c12b2: slice run 18, top run 25 |
