@@ -110,7 +110,7 @@ At the top the slice's views are used as follows:
 - Each corner's model is read with the kit's cells of the same corner. Setup
   is checked at SS, hold at SS and FF, and clock slew at TT.
 - Each mode takes its own SDC, ``func`` or ``shift``. Both source sign-off's
-  SDC helper (``/opt/signoff/sdc.tcl``), which sets the port budgets against the
+  SDC procedures (``/opt/signoff/sdc.tcl``), which set the port budgets against the
   layout's mean clock arrival, so they read only where it is installed.
 - A top net must reach a slice input within 320 ps. The slice's flow holds its
   side to the same limit, and the top's repair reads it from the models.
