@@ -96,3 +96,8 @@ slice run 18) had finished func at SS when this record was written: setup
 top's repair see) and hold +68.9 ps; from the slices into the top setup
 +60.8 ps and hold +14.4 ps (run 25: -42.1 ps). The other modes and corners,
 and the ``scan_en`` delay against its 1.5 ns budget, had not ended.
+
+``rop_top_run26.png`` is run 26's final layout, drawn by
+``flow/common/picture.py`` from ``9_final.def``. Sign-off's partial run and
+``make flat-timing`` were stopped unfinished at the end of the session, so
+their remaining checks, modes and corners have no figures.
