@@ -16,6 +16,7 @@ de9b197   stitching's port buffer names                16 of 16 36 min          
 1097e2a   docs, pending and picture                    16 of 16 2,158 s          nothing
 187fe06   steps in parallel lanes, workload self-test  17 of 17 1,010 s          the top's global route (load 20)
 ca514c2   the slice's new flow, runs table             17 of 17 1,064 s          the top's detailed route
+7405263   pending rows, run records                    17 of 17 912 s            nothing
 ========= ============================================ ======== ================ ===================================
 
 Up to 1097e2a the steps ran one after another beside the two function runs

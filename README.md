@@ -41,7 +41,7 @@ and repaired by the ECO stage without a violation.
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops, top 8 of 1,014 to 1,015; `make sim-scan` passes at both levels, the top with all four slices (72 chains) | 68c12b2: slice run 18, top run 25 |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels | every CI run, whole sign-off runs |
-| CI | about 20 minutes | 17 of 17 steps in 1,010 s, and in 1,064 s with the slice's new flow | 187fe06 and ca514c2, `runs/ci.rst` |
+| CI | about 20 minutes | 17 of 17 steps in 912 s with nothing beside it (1,010 s and 1,064 s beside layout runs) | 7405263 (187fe06, ca514c2), `runs/ci.rst` |
 
 ## Open
 
