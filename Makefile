@@ -99,7 +99,7 @@ $(SLICE)/5_2_scan_chains.odb: $(SLICE)/5_2_scan_chains.key
 	  $(OPENROAD) flow/slice/scan_chains.tcl)
 
 $(SLICE)/5_place.key: $(SLICE)/5_2_scan_chains.odb FORCE
-	@$(STAGE_KEY) $@ $< flow/slice/place.tcl $(OPENROAD_COMMON) $(SLICE_SDC) \
+	@$(STAGE_KEY) $@ $< flow/slice/place.tcl flow/common/fanout_tree.tcl $(OPENROAD_COMMON) $(SLICE_SDC) \
 	  -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/5_place.odb: $(SLICE)/5_place.key
 	$(call run_stage,5_place,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) \

@@ -16,6 +16,12 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_128x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW MARGIN
+# The flow repairs to 290 ps, under the kit's 320 ps, for this flow only: on slice run 21
+# two pins on read_block[1] passed the repair at global route on estimated parasitics and
+# reached 329.2 ps at SS on the extracted final layout. The sign-off SDC keeps the kit's limit.
+set_max_transition 290 [current_design]
+
 # MODE
 # scan_en stays free in the flow, so that shift paths are timed and repaired
 # together with the functional ones. Held high, it would stop OpenSTA at every
