@@ -52,6 +52,16 @@ unset_path_exceptions -hold -from [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_hold.rpt
+
+# SLEW ON THE NEW ROUTES
+# On slice run 22 the routes after the hold pass left wr_data[168]_reg/D at 458.6 ps at SS,
+# one AND2 driving 37.8 fF of wire, so slew and capacitance are repaired once more.
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_slew.rpt
 check_placement -verbose
 
 # ANTENNAS
