@@ -3,7 +3,12 @@ create_clock -name clk -period 1000 [get_ports clk]
 
 # Each phase gate passes one clk pulse in five: phase k rises on master edge 2k+1 and falls half
 # a master period later. Phase 0 clocks the top and its SRAMs, phase N+1 slice N.
-create_generated_clock -name shift_top -source [get_ports clk] -edges {1 2 11} [get_pins {u_clock_reset.g_phase\[0\].u_gate.u_icg/GCLK}]
+# The tree builder clones the phase 0 gate where its registers lie apart (two clones on top run
+# 30), so shift_top is defined on every copy's output as well. A copy's name keeps the brackets
+# as plain characters, which only '?' matches.
+set phase0_outputs [get_pins {u_clock_reset.g_phase\[0\].u_gate.u_icg/GCLK}]
+set phase0_outputs [concat $phase0_outputs [get_pins -quiet {clone_*_u_clock_reset.g_phase?0?.u_gate.u_icg/GCLK}]]
+create_generated_clock -name shift_top -source [get_ports clk] -edges {1 2 11} $phase0_outputs
 create_generated_clock -name shift_s0 -source [get_ports clk] -edges {3 4 13} [get_pins {u_clock_reset.g_phase\[1\].u_gate.u_icg/GCLK}]
 create_generated_clock -name shift_s1 -source [get_ports clk] -edges {5 6 15} [get_pins {u_clock_reset.g_phase\[2\].u_gate.u_icg/GCLK}]
 create_generated_clock -name shift_s2 -source [get_ports clk] -edges {7 8 17} [get_pins {u_clock_reset.g_phase\[3\].u_gate.u_icg/GCLK}]

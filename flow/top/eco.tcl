@@ -61,7 +61,7 @@ repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 5
 set_dont_use $hold_cells
 # The hold cells' nets have no global route yet, and repair_design stops on such a net
 # (RSZ-0074, top run 29): route them before the next repair
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20
