@@ -88,19 +88,17 @@ Design review of the plan
        ``rst_n`` (second review, case 6).
      - ``make sim-reset4``, ``make sim-scan``
    * - 8
-     - The tree builder cloned the phase 0 clock gate twice. The shift SDC
-       defined ``shift_top`` on the gate's own output only, so the 93 sinks
-       behind the clones were timed on ``clk`` in shift (setup -2,080.7 ps,
-       hold -87.5 ps at ``md_req_addr[23]``, in a trial of top run 30 on the
-       slice views from its global route).
+     - A core reset alone had no defined effect at the ports. A fill
+       requested before it returns after it into the next miss, credits owed
+       before it overfill the L2, and the core's configuration copies differ
+       from what APB reads.
      - serious
-     - The shift SDC defines ``shift_top`` on the output of the gate and of
-       every copy of it. The builder has no option that stops cloning, a
-       dont-touch on the gates stops the builder itself (ODB-0370), and
-       merging the clones back after the tree hung their trees on a long
-       wire from the gate (slices 102 to 198 ps early after balancing).
-     - shift pass FLW-0480 (8,114 of the top's registers on ``shift_top``,
-       top run 30); sign-off ``timing`` in shift
+     - A core reset resets the whole ``clk`` domain and both channel
+       partners, dropping transfers in flight at both ends. In reset the top
+       drives every valid and ready low, ignores ``md_rsp_valid`` and
+       ``l2w_credit``, and answers core-side APB accesses with
+       ``apb_pslverr``. It reloads the configuration copies on leaving reset.
+     - ``core_reset``
    * - 9
      - With ``scan_mode`` held at 0, every phase gate's enable is constant 1,
        OpenSTA passes no rising edge through the gate, and the flow times and
@@ -387,15 +385,18 @@ fresh review of the plan was needed.
        register's distance from its pin
    * - 8
      - The tree builder cloned the phase 0 clock gate twice. The shift SDC
-       defines ``shift_top`` on the gate's own output only, so the 93 sinks
+       defined ``shift_top`` on the gate's own output only, so the 93 sinks
        behind the clones were timed on ``clk`` in shift (setup -2,080.7 ps,
-       hold -87.5 ps at ``md_req_addr[23]``, top run 30's trial on the slice
-       views from its global route).
+       hold -87.5 ps at ``md_req_addr[23]``, in a trial of top run 30 on the
+       slice views from its global route).
      - serious
-     - The tree stage merges every clone of a phase gate back into the gate's
-       output net (FLW-0468). The builder has no option that stops cloning,
-       and a dont-touch on the gates stops the builder itself (ODB-0370).
-     - tree stage log FLW-0468; the shift pass's clock arrivals (FLW-0480)
+     - The shift SDC defines ``shift_top`` on the output of the gate and of
+       every copy of it. The builder has no option that stops cloning, a
+       dont-touch on the gates stops the builder itself (ODB-0370), and
+       merging the clones back after the tree hung their trees on a long
+       wire from the gate (slices 102 to 198 ps early after balancing).
+     - shift pass FLW-0480 (8,114 of the top's registers on ``shift_top``,
+       top run 30); sign-off ``timing`` in shift
    * - 9
      - With ``scan_en`` held at 1 at its port, OpenSTA passes no rising edge
        through a clock gate, so the flow's shift pass had no shift clock at
@@ -404,6 +405,6 @@ fresh review of the plan was needed.
      - serious
      - The shift pass holds the scan flops' SE pins and the slices'
        ``scan_en`` pins at 1 instead and leaves the gates' SE pins free, so
-       8,021 of the top's registers have a shift clock. The sign-off SDC is
+       every register behind a gate has a shift clock. The sign-off SDC is
        unchanged, since sign-off times these registers itself.
      - shift pass log FLW-0479, FLW-0480
