@@ -399,12 +399,15 @@ fresh review of the plan was needed.
        top run 30); sign-off ``timing`` in shift
    * - 9
      - With ``scan_en`` held at 1 at its port, OpenSTA passes no rising edge
-       through a clock gate, so the flow's shift pass had no shift clock at
+       through a clock gate, so the flow's shift pass has no shift clock at
        1,001 registers behind the combiner's gates (FLW-0478, top run 29) and
-       did not repair their hold.
-     - serious
-     - The shift pass holds the scan flops' SE pins and the slices'
-       ``scan_en`` pins at 1 instead and leaves the gates' SE pins free, so
-       every register behind a gate has a shift clock. The sign-off SDC is
-       unchanged, since sign-off times these registers itself.
-     - shift pass log FLW-0479, FLW-0480
+       does not repair their hold.
+     - moderate
+     - Open. Holding ``scan_en`` at the scan flops' SE pins instead of the
+       port gave every gated register a shift clock, but left the D pins'
+       hold checks of the scan flops active, and the shift pass put 1,115
+       delay cells on functional paths (func setup -1,058.5 ps at global
+       route, first try of top run 30). The pass keeps the port constant
+       again. The same registers share the functional tree and are repaired
+       in func, and sign-off times them in shift itself.
+     - signoff ``slack`` in shift

@@ -14,23 +14,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict constraints/rop_top_shift.sdc
 set_propagated_clock [all_clocks]
-
-# An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so with scan_en held at the port
-# every register behind a clock gate had no shift clock here (1,001 FLW-0478 lines on top run
-# 29). The constant goes on the scan flops' SE pins and the slices' scan_en pins instead, and
-# the gates' SE pins stay free, which times their clocks as sign-off does.
-unset_case_analysis [get_ports scan_en]
-set shift_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $scan_flop_cell} {
-    lappend shift_pins [$inst getName]/SE
-  } elseif {$master eq "rop_slice"} {
-    lappend shift_pins [$inst getName]/scan_en
-  }
-}
-set_case_analysis 1 [get_pins $shift_pins]
-utl::info FLW 479 "scan_en held at [llength $shift_pins] scan flop and slice pins in shift"
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
