@@ -39,6 +39,11 @@ slice     21    efeab28         clock tree   +18.8     0         +3.1      \-   
 slice     21    efeab28         global route -4.5      -4.5      +6.7      0          \-    10,849   rop_slice_run21
 slice     21    efeab28         detail route \-        \-        \-        \-         0     10,849   rop_slice_run21
 slice     21    efeab28         final        +4.8      0         +5.2      \-         0     10,849   rop_slice_run21
+slice     22    803e2b9         placement    +46.2     0         +8.7      \-         \-    9,879    rop_slice_run22
+slice     22    803e2b9         clock tree   +24.2     0         +2.4      \-         \-    10,709   rop_slice_run22
+slice     22    803e2b9         global route -1.7      -4.6      +8.0      0          \-    10,882   rop_slice_run22
+slice     22    803e2b9         detail route \-        \-        \-        \-         0     10,882   rop_slice_run22
+slice     22    803e2b9         final        +15.0     0         +0.9      \-         0     10,882   rop_slice_run22
 top       1-4   before ee25a61  placement    -681 to   see       \-        \-         \-    82,695   rop_top, rop_top_first_place
                                              -151.8    rop_top
 top       5     before d10e456  placement    -96.0     -9,394    \-        \-         \-    82,227   rop_top_place
