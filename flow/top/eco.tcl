@@ -59,12 +59,17 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -setup_margin 30 -max_buffer_percent 5
 set_dont_use $hold_cells
-# The hold cells' nets have no global route yet, and repair_design stops on such a net
-# (RSZ-0074, top run 29): route them before the next repair
+# The hold cells' nets have no global route yet, and the resizer stops on such a net
+# (RSZ-0074, top run 29): route them before the setup repair
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 20
+# No slew repair here: on top run 30 repair_design stopped with RSZ-0074 at net17950, whose
+# global route reached 1 of its 15 pins, both with and without the placement estimate. Slew
+# keeps its 20% margin from global route. The setup repair can meet the same net, so a stop
+# there is reported and the ECO goes on with what was repaired.
+if {[catch {repair_timing -setup -setup_margin 20} message]} {
+  utl::warn FLW 498 "setup repair stopped: $message"
+}
 
 # Only new and resized cells move: every other cell is locked while the placer legalizes
 set locked {}
