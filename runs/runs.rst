@@ -81,6 +81,11 @@ top       29    efeab28         placement    -25.1     -203.9    \-        \-   
 top       29    efeab28         clock tree   -40.3     -307.0    +9.6      \-         \-    \-       runs.rst
 top       29    efeab28         global route -59.0     -316.5    +9.5      0          \-    \-       runs.rst
 top       29    efeab28         detail route -68.3     -4,816.7  +0.5      \-         0     \-       runs.rst
+top       30    f5d541c         placement    -19.0     -298.4    \-        \-         \-    81,222   rop_top_run30
+top       30    f5d541c         clock tree   -98.7     -282.5    +10.0     \-         \-    \-       rop_top_run30
+top       30    f5d541c         global route -91.6     -202.4    +10.0     0          \-    \-       rop_top_run30
+top       30    f5d541c         detail route -104.8    -4,608.8  -0.9      \-         0     \-       rop_top_run30
+top       30    f5d541c         ECO, final   -88.0     -243.0    +5.2      \-         0     \-       rop_top_run30
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -240,3 +245,14 @@ stopped in ``repair_design`` with RSZ-0074 on a net that the hold repair
 had just split (33fc278 routes those nets first); it was started again and
 stopped unfinished, so run 29 has no ECO, final stage
 or sign-off run.
+
+Slice run 22 (803e2b9) repairs slew to 290 ps in the flow and once more
+after the global route's hold pass, and is the first slice run to pass a
+whole sign-off run: ``SIGNOFF PASS rop_slice`` (``rop_slice_run22``). Top
+run 30 (f5d541c) is built on its final views. Its record,
+``rop_top_run30``, traces the shift pass's FLW-0478 lines and the hold miss
+at ``md_req_addr[23]`` to the clock gates: the tree builder's clones of the
+phase 0 gate and OpenSTA's blocked rising edge at a gate whose SE is held.
+Its ECO stage ran to its end for the first time since run 26, and its
+final stage gives setup -88.0 ps (the phase ring into a phase gate's
+enable) and hold +5.2 ps on extracted parasitics.
