@@ -116,14 +116,14 @@ At the top the slice's views are used as follows:
   side to the same limit, and the top's repair reads it from the models.
 - The insertion delay file gives the mean clock arrival at the slice's flops,
   which the top's clock tree balances the slices' ``clk`` pins against. On
-  slice run 18 it is 320.56 ps at SS, 234.86 ps at TT and 185.24 ps at FF, over
+  slice run 22 it is 304.66 ps at SS, 222.56 ps at TT and 175.57 ps at FF, over
   10,155 flops.
 
-On top run 25 ``make handoff`` at two threads took 142 s for the abstract and
-the SPEF and 120 to 148 s a corner for the models. Each model has 1,222 arcs
-against ``clk`` and 136 against ``pclk``, and its 458 input pins are limited
-to 320 ps. The top's GDS of that run was streamed from its final DEF by the
-flow's GDS step.
+On slice run 22 and top run 30, ``make handoff`` at two threads took 267 s
+in all: 66 s for the top's abstract and SPEF and 60 to 67 s a corner for its
+models. Each top model has 1,222 lines of timing against ``clk``, and its 458
+input pins are limited to 320 ps. ``make pin-order`` on run 30's final DEF
+passes: 685 south pins in 8 groups in the order of the table above.
 
 Channel partners
 ----------------

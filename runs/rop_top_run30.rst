@@ -72,3 +72,57 @@ near the root, as the gates have. That is not done yet.
 Stage times (``logs/*.time``, 10 threads): clock tree 155 s, its repair 254
 s, shift pass 64 s, global route 380 s, detailed route 1,273 s, ECO 839 s,
 final 452 s.
+
+Sign-off
+--------
+
+The top's sign-off was run in two parts beside each other rather than as one
+whole run, to fit the session: ``signoff run signoff/rop_top.toml --only
+timing -j 8 --out build/signoff_top30_timing`` (1,914 s) and ``--only
+layout,decks -j 6 --out build/signoff_top30_layout``. Neither is a sign-off
+run. The timing part's summary lines, without the ``remove the row`` lines
+of the pending rows that nothing fails any more (hold in both modes at every
+corner, capacitance, port skew at TT and FF, and the abstract row):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 1168 s
+           fail slew/func/SS: 15 pins over; worst clone_2_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.773 ns (at most 0.32), clone_1_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.219 ns (at most 0.32)
+           fail slew/func/TT: 5 pins over; worst clone_2_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.774 ns (at most 0.32), clone_1_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.219 ns (at most 0.32)
+           fail slew/func/FF: 3 pins over; worst clone_2_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.776 ns (at most 0.32), clone_1_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.221 ns (at most 0.32)
+           fail slew/shift/SS: 15 pins over; worst clone_2_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.773 ns (at most 0.32), clone_1_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.219 ns (at most 0.32)
+           fail slew/shift/TT: 5 pins over; worst clone_2_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.774 ns (at most 0.32), clone_1_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.219 ns (at most 0.32)
+           fail slew/shift/FF: 3 pins over; worst clone_2_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.776 ns (at most 0.32), clone_1_u_clock_reset.g_phase[0].u_gate.u_icg/SE 1.221 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1170 s
+   FAIL  slack        43 of 51 items passed, 1170 s
+           fail setup/shift/SS: -0.087959 ns (at least 0), u_clock_reset.ring[1]$_DFF_PN0_/QN to u_clock_reset.g_phase[1].u_gate.u_icg/ENA; 4 of 17955 endpoints miss, by 0.1858 ns in all
+           fail setup/func/SS: -0.029621 ns (at least 0), u_combiner.owner[0]$_SDFFE_PN0P_/QN to u_combiner.g_slice[2].g_entry[0].u_entry_gate.u_icg/ENA; 3 of 17887 endpoints miss, by 0.05722 ns in all
+   PASS  corners      11 of 11 items passed, 1170 s
+   FAIL  clocks       10 of 15 items passed, 1913 s
+           fail port_skew/func/SS/clk: 0.063566 ns (at most 0.05), md_req_addr[17]$_DFFE_PP_/CLK at 0.7999, mean 0.7363; 164 of 675 port registers over
+           fail slew/func/TT: 120.38 ps (at most 60), u_steering.g_lane[3].a_data_n[12]$_DFF_P_/CLK; 31 of 8129 pins over
+           fail slew/shift/TT: 120.38 ps (at most 60), u_steering.g_lane[3].a_data_n[12]$_DFF_P_/CLK; 31 of 8129 pins over
+   PASS  constrained  19 of 19 items passed, 1913 s
+   PASS  exceptions   3 of 3 items passed, 1913 s
+   PASS  sdc          21 of 21 items passed, 1914 s
+
+Hold passes at SS, TT and FF in func and shift, where top run 25 missed by
+-44.8 ps. Setup in func is the known path from the round robin's owner into
+an entry gate's enable (-43.2 ps on run 25); setup in shift is the phase
+ring into a phase gate's enable. The slew pins are the SE pins of the two
+copies of the phase 0 gate, which the tree builder placed at the south
+corners, about 400 um from the one TIELO at (292.4, 158.0) um whose net
+ties the SE pins of the gate and of both copies (4 loads). The layout part's
+lines so far, where ``macros`` and ``ir`` fail only on pending rows that
+nothing fails any more (the abstract row and the drop rows of run 25):
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 640 s
+   PASS  grid         7 of 7 items passed, 729 s
+   PASS  lvs          7 of 7 items passed, 1111 s
+   PASS  power        4 of 4 items passed, 1412 s
+   FAIL  macros       15 of 16 items passed, 1413 s
+   FAIL  ir           2 of 4 items passed, 2012 s
+   PASS  routing      6 of 6 items passed, 2055 s
