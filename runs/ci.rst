@@ -33,3 +33,7 @@ slice_function 833 s, scan_selftest 275 s and flow_selftest 225 s.
 At 6eae025, on a clean clone with an empty HOME on a new machine with
 nothing beside it: 17 of 17 steps in 753 s (slice_function 448 s,
 scan_selftest 173 s, top_function 753 s wall time of its lane).
+
+At be93c00, on a clean clone with an empty HOME, beside the top's layout
+sign-off run at ``-j 6``: 17 of 17 steps in about 820 s (top_function 838 s
+wall time of its lane, slice_function 525 s).

@@ -126,3 +126,18 @@ nothing fails any more (the abstract row and the drop rows of run 25):
    FAIL  macros       15 of 16 items passed, 1413 s
    FAIL  ir           2 of 4 items passed, 2012 s
    PASS  routing      6 of 6 items passed, 2055 s
+   FAIL  drc          3 of 5 items passed, 3171 s
+           fail rule/M4.W.3: 1879 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (283.96, 190.67) in rop_top, (283.55, 190.67) in rop_top, (282.30, 191.05) in rop_top and 1876 more; stock blocks have none
+   SIGNOFF FAIL rop_top (not signed off): 5 passed; failed: macros, ir, drc; not applicable: antenna; not run: ...
+
+IR drop passes: 1.175% VDD and 1.178% VSS at the tag SRAM against the top's
+2.0% (2.912% and 2.008% on run 25). The rail via rule of run 25
+(V1.M1.EN.1) finds nothing. DRC finds 1,879 markers of one rule, M4.W.3, in
+the 354 of 1,770 windows that the deck ran on, around (283, 191) um in the
+channel between slices 1 and 2; which wires they are was not traced. Power
+on the workload is 232.18 mW.
+
+Own checks on run 30's databases: ``make check-cells`` passes (hold buffers
+4.25% of the top's cell area, SLVT 2.63%), ``make check-floorplan`` passes
+(37 items), ``make pin-order`` passes. ``make sim-scan``, ``make
+flat-timing`` and ``make ir-shift`` were not run on run 22 and run 30.
