@@ -95,3 +95,9 @@ FF, the thinnest margin of the run, so the top's flat timing can still find
 slice hold misses there.
 
 The layout picture of the final database is ``rop_slice_run22.png``.
+
+The top's DRC run on top run 30 found 1,879 M4.W.3 markers at this grid's
+M4-M5 via arrays on the banks' M4 pins inside the slices
+(``rop_top_run30``). This run's DRC, and a second draw of 40 windows
+(``--only drc --seed 2 --out build/signoff_slice22_drc2``, pass), find none,
+with the banks taken as black boxes of their LEF pins.

@@ -134,7 +134,13 @@ IR drop passes: 1.175% VDD and 1.178% VSS at the tag SRAM against the top's
 2.0% (2.912% and 2.008% on run 25). The rail via rule of run 25
 (V1.M1.EN.1) finds nothing. DRC finds 1,879 markers of one rule, M4.W.3, in
 the 354 of 1,770 windows that the deck ran on, around (283, 191) um in the
-channel between slices 1 and 2; which wires they are was not traced. Power
+channel between slices 1 and 2. That point is (132.76, 41.09) um inside
+slice 1, at one of the slice grid's M4-M5 via arrays on a bank's M4 pins
+(``VIA45_1_7_58_58``, 3,360 in a slice, read from ``8_final.def``). The
+slice's own DRC finds no M4.W.3 in its run and in a second draw of 40
+windows (``--only drc --seed 2``), where the bank is a black box taken as its
+LEF pins; the top's run lists only the top's own SRAMs as black boxes. The
+cause is not resolved. Power
 on the workload is 232.18 mW.
 
 Own checks on run 30's databases: ``make check-cells`` passes (hold buffers

@@ -18,7 +18,10 @@ metadata cache's three SRAMs at the bottom of the spine.
 ## Status
 
 The slice is **signed off**: slice run 22 (803e2b9) gives `SIGNOFF PASS
-rop_slice` in a whole sign-off run (`runs/rop_slice_run22.rst`).
+rop_slice` in a whole sign-off run (`runs/rop_slice_run22.rst`). The
+top's DRC run on top run 30 finds M4.W.3 markers inside the slices' layout,
+at the bank grid's via arrays, which the slice's own DRC (two draws of 40
+windows) does not find; that difference is open.
 
 The top is **not signed off**. Top run 30 (f5d541c) is built from its
 floorplan on slice run 22's final views and routed through its ECO and final
@@ -36,7 +39,7 @@ Each miss is a row of `signoff/pending` with its figure, run and cause.
 | Data slew | the kit's 320 ps | slice 298.6 ps at SS (whole sign-off); top 15 pins over at SS in sign-off, worst 1,773 ps at the SE pins of the two copies of the phase 0 gate, tied by one TIELO about 400 um away (639 pins on run 25); capacitance passes | 803e2b9: slice run 22; f5d541c: top run 30 |
 | `scan_en` delay | the tester's 2 ns stop around a change | top 4,335.7 ps at SS through 34 buffers in series on run 25; a clustered tree gives 660.8 ps at SS after placement's repair, against a 1.5 ns budget (plan, Scan enable); not measured on run 30 | 68c12b2: top run 25 (`make flat-timing`); 11404cc: top run 26 |
 | IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | slice 0.233% VDD, 0.244% VSS in sign-off; top 1.175% VDD, 1.178% VSS in sign-off at the workload's own power (2.912% on run 25); `make ir-shift` (both modes at 1.25 times) not run on these netlists | 803e2b9: slice run 22; f5d541c: top run 30 |
-| DRC | the kit's deck, no marker | slice passes in sign-off; top: 1,879 M4.W.3 markers (M4 width an even multiple of its minimum) in the channel between slices 1 and 2, not traced; the rail via markers of run 25 (V1.M1.EN.1) are gone | 803e2b9: slice run 22; f5d541c: top run 30 |
+| DRC | the kit's deck, no marker | slice passes in sign-off; top: 1,879 M4.W.3 markers (M4 width an even multiple of its minimum) at the slice grid's via arrays on the banks' M4 pins inside the slices, which the slice's own DRC does not find, not resolved; the rail via markers of run 25 (V1.M1.EN.1) are gone | 803e2b9: slice run 22; f5d541c: top run 30 |
 | Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 40,721, top 23,014 of its own after synthesis, 185,898 in all against the 121,000 first planned (plan, Levels) | 28a27cb, `signoff --only size` passes at both levels |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops, top 8 of 1,014 to 1,015; `make sim-scan` passes at both levels on run 25's netlists; not run on the run 22 and run 30 netlists | 68c12b2: slice run 18, top run 25 |
