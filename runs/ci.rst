@@ -37,3 +37,7 @@ scan_selftest 173 s, top_function 753 s wall time of its lane).
 At be93c00, on a clean clone with an empty HOME, beside the top's layout
 sign-off run at ``-j 6``: 17 of 17 steps in about 820 s (top_function 838 s
 wall time of its lane, slice_function 525 s).
+
+At 06adf8b, on a clean clone with an empty HOME and nothing beside it: 17 of
+17 steps in about 725 s from the clone (top_function 725 s wall time of its
+lane, slice_function 413 s, scan_selftest 178 s).
