@@ -395,8 +395,9 @@ fresh review of the plan was needed.
        dont-touch on the gates stops the builder itself (ODB-0370), and
        merging the clones back after the tree hung their trees on a long
        wire from the gate (slices 102 to 198 ps early after balancing).
-     - shift pass FLW-0480 (8,114 of the top's registers on ``shift_top``,
-       top run 30); sign-off ``timing`` in shift
+     - shift pass FLW-0480 (top run 30: 1,782 registers on ``shift_top``,
+       the gated ones left out as case 9 says); sign-off ``slack`` in shift
+       (hold passes at SS, TT and FF on top run 30)
    * - 9
      - With ``scan_en`` held at 1 at its port, OpenSTA passes no rising edge
        through a clock gate, so the flow's shift pass has no shift clock at

@@ -44,7 +44,7 @@ Each miss is a row of `signoff/pending` with its figure, run and cause.
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops, top 8 of 1,014 to 1,015; `make sim-scan` passes at both levels on run 25's netlists; not run on the run 22 and run 30 netlists | 68c12b2: slice run 18, top run 25 |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; three slice mutants survive within the bar and have no test yet (`runs/rop_slice_run22.rst`) | every CI run, whole sign-off runs |
-| CI | about 20 minutes | 17 of 17 steps in 752 s on a clean clone | c71405b, `runs/ci.rst` |
+| CI | about 20 minutes | 17 of 17 steps in about 725 s on a clean clone with an empty HOME | 06adf8b, `runs/ci.rst` |
 
 ## Open
 
@@ -62,8 +62,11 @@ Each miss is a row of `signoff/pending` with its figure, run and cause.
 - `make signoff` has not run end to end from a clean checkout: the slice,
   its sign-off and the top to GDS fit one session (about 4.5 hours), the
   top's whole sign-off (2.4 hours at 12 cores on run 25) does not.
-- The hand-off views, pin order and hold and IR results of the release were
-  not regenerated from run 22 and run 30; there is no release tag.
+- The hand-off views and the pin order check were rebuilt from slice run 22
+  and top run 30 (`make handoff`, `make pin-order` passes; integration notes,
+  Views). The hold and IR results document, `make ir-shift`, `make sim-scan`
+  and `make flat-timing` were not run on these databases, and there is no
+  release tag.
 
 ## Test command
 
