@@ -2,6 +2,44 @@ source [file dirname [info script]]/../common/openroad.tcl
 
 load_stage $build_dir/7_route.odb
 
+# BANK PIN VIAS
+# The grid's M4-M5 vias on the banks' M4 pins take the pins' full 96 nm height, an even multiple of
+# the M4 width that the deck forbids (M4.W.3). The banks have no layout, so at the top these pads
+# stand alone in the GDS. Each gets a pad of 72 nm, inside the pin, with the same cuts. The router
+# sees the banks as blockages, so this needs no new routing.
+set block [ord::get_db_block]
+set bank_via [$block findVia VIA45_1_7_58_58]
+if {$bank_via eq "NULL"} {
+  utl::error FLW 802 "no VIA45_1_7_58_58 in the grid"
+}
+set pad_via [odb::dbVia_create $block VIA45_1_7_58_58_M4H72]
+foreach box [$bank_via getBoxes] {
+  set layer [$box getTechLayer]
+  if {[$layer getName] eq "M4"} {
+    odb::dbBox_create $pad_via $layer [$box xMin] -36 [$box xMax] 36
+  } else {
+    odb::dbBox_create $pad_via $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+set replaced 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] eq $bank_via} {
+        lassign [$box getViaXY] x y
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $pad_via $x $y $shape
+        incr replaced
+      }
+    }
+  }
+}
+if {$replaced != 3360} {
+  utl::error FLW 803 "$replaced bank pin vias replaced, 3360 expected"
+}
+utl::info FLW 804 "$replaced bank pin vias given a 72 nm M4 pad"
+
 # FILL
 # Every row is filled, as the deck requires. Fill has only rails, so it can
 # go in after routing.
