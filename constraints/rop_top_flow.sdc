@@ -1,3 +1,9 @@
+# SLEW MARGIN
+# The flow repairs to 290 ps, under the kit's 320 ps, for this flow only: on top run 30 twelve
+# nets that passed the repair on estimated parasitics reached up to 388.8 ps at SS on the
+# extracted final layout. The sign-off SDC keeps the kit's limit.
+set_max_transition 290 [current_design]
+
 # SCAN CONTROLS
 # Held at 0, scan_mode would hold every phase gate's enable at 1, and OpenSTA passes no rising
 # edge through such a gate, so no register would be timed. The flow leaves scan_mode and scan_en

@@ -139,6 +139,9 @@ estimate_parasitics -placement
 utl::info FLW 477 [format "APB clock in shift: mux on %s, APB flops at %.1f ps before, %.1f ps after, top's registers %.1f ps" \
   [[$mux_input getNet] getName] $apb_before [expr {[clock_arrival u_clock_reset.u_apb_clock_mux/A1 clk] + $behind_mux}] $core_mean]
 
+# RING, OWNER, TIES, LEAVES AND PORT REGISTERS
+source [file dirname [info script]]/cts_balance.tcl
+
 # SLICE CLOCK PINS
 # A slice's registers must take the clock when the top's do, so the arrival at its clk pin plus
 # its own insertion delay is brought to the mean arrival at the top's registers: buffers ahead

@@ -81,7 +81,7 @@ $(TOP)/5_place.odb: $(TOP)/5_place.key
 # slices' clock pins balanced against their insertion delay
 TOP_INSERTION = $(addprefix $(SLICE_VIEWS)/rop_slice_,SS.insertion FF.insertion)
 $(TOP)/6_1_cts.key: $(TOP)/5_place.odb $(TOP_VIEWS) $(TOP_INSERTION) FORCE
-	@$(STAGE_KEY) $@ $< $(TOP_VIEWS) $(TOP_INSERTION) flow/top/cts.tcl $(TOP_COMMON) $(TOP_SDC) \
+	@$(STAGE_KEY) $@ $< $(TOP_VIEWS) $(TOP_INSERTION) flow/top/cts.tcl flow/top/cts_balance.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
 $(TOP)/6_1_cts.odb: $(TOP)/6_1_cts.key
 	$(call run_stage,6_1_cts,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl)
