@@ -563,6 +563,14 @@ Run                 What it drives and checks
 - The RTL asserts the 8-cycle bound in each slice and the 6-cycle bound in the
   top (``assert property``). The testbench checks the bound with the queue
   wait added.
+- A slice's status pins reach the top's ports only through the eight-cycle
+  quiet count and STATUS, so a bench of the slice alone (``rop_slice_tb``, two
+  seeds) plays the top on every slice channel. It checks that ``stat_idle`` is
+  never high while a fragment, a request or beat credit, an unanswered open or
+  an open block is outstanding, and that it rises after each flush. Some of its
+  blocks close compressed as the slice's last work, with the request credit at
+  home. It also checks the close words and the surface after each flush.
+  Sign-off counts this bench for coverage and mutants, but not at a release.
 - Sign-off runs the testbench on the RTL and on the synthesized and final
   netlists, draws mutants, and measures coverage from RTL freeze on.
 - The protocol between the slices and the metadata cache (open, close, fill,

@@ -38,6 +38,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The status pins of a slice reach the top's ports only through the quiet count and STATUS, so a bench of the
+# slice alone checks stat_idle against the credits and requests on its channels.
+[[extra_bench]]
+top = "rop_slice_tb"
+files = ["tb/rop_ref_pkg.sv", "tb/rop_stimulus_pkg.sv", "tb/rop_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"

@@ -111,7 +111,8 @@ no kit file is copied into the repository.
 
 - `rtl/`: SystemVerilog, one module per file (`common/` wrappers and package,
   `slice/`, `top/`, `macros/` models of the three SRAM macros)
-- `tb/`: reference model and the self-checking top-level testbench
+- `tb/`: reference model, the self-checking top-level testbench and a bench of
+  the slice alone
 - `model/`: Murphi models of the slice-to-cache protocol and the slice pipeline
 - `constraints/`: SDC by level and mode (`func`, `shift`, and the flow's own)
 - `flow/`: Yosys and OpenROAD scripts, one per stage
