@@ -44,6 +44,7 @@ slice     22    803e2b9         clock tree   +24.2     0         +2.4      \-   
 slice     22    803e2b9         global route -1.7      -4.6      +8.0      0          \-    10,882   rop_slice_run22
 slice     22    803e2b9         detail route \-        \-        \-        \-         0     10,882   rop_slice_run22
 slice     22    803e2b9         final        +15.0     0         +0.9      \-         0     10,882   rop_slice_run22
+slice     22    de520d7         final        +15.0     0         +0.9      \-         0     10,882   rop_top_run31
 top       1-4   before ee25a61  placement    -681 to   see       \-        \-         \-    82,695   rop_top, rop_top_first_place
                                              -151.8    rop_top
 top       5     before d10e456  placement    -96.0     -9,394    \-        \-         \-    82,227   rop_top_place
@@ -86,6 +87,11 @@ top       30    f5d541c         clock tree   -98.7     -282.5    +10.0     \-   
 top       30    f5d541c         global route -91.6     -202.4    +10.0     0          \-    \-       rop_top_run30
 top       30    f5d541c         detail route -104.8    -4,608.8  -0.9      \-         0     \-       rop_top_run30
 top       30    f5d541c         ECO, final   -88.0     -243.0    +5.2      \-         0     \-       rop_top_run30
+top       31    0e10a58         placement    -31.8     -61.1     \-        \-         \-    81,245   rop_top_run31
+top       31    0e10a58         clock tree   -20.3     -174.8    -6.4      \-         \-    \-       rop_top_run31
+top       31    0e10a58         global route -27.3     -83.8     +10.0     0          \-    \-       rop_top_run31
+top       31    0e10a58         detail route -52.0     -3,691.5  -14.6     \-         0     \-       rop_top_run31
+top       31    0e10a58         ECO, final   -12.9     -25.4     -1.2      \-         0     \-       rop_top_run31
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no

@@ -1,0 +1,92 @@
+Top run 31: ring and owner clocks, tie cells, leaf splits, port registers, slice bank vias
+=========================================================================================
+
+Top run 31 is the top's flow from global placement (``make gds-top
+THREADS=10``, commit 0e10a58) on the views of slice run 22, whose final stage
+was run again at de520d7. Its layout picture is ``rop_top_run31.png``.
+
+Causes and fixes
+----------------
+
+- DRC M4.W.3 (1,879 markers on run 30). The slice grid's M4-M5 vias on the
+  banks' M4 pins took the pins' full height of 96 nm, an even multiple of the
+  M4 width. The banks have no layout, so at the top these pads stand alone in
+  the GDS, while the slice's own DRC takes each bank as a black box. The
+  slice's final stage now gives those 3,360 vias a 72 nm pad inside the pin. A
+  probe of the rule alone on the slice GDS found 6,720 edges on run 22's
+  stream and none after. The slice's views did not change (the LEF and the
+  three Liberty files are byte for byte the same), and its whole sign-off
+  passed again (build/signoff_slice22c, then build/signoff_slice22d with the
+  slice bench at 6b82dfc: SIGNOFF PASS rop_slice).
+- Shift setup (-88.0 ps on run 30, the phase ring into a phase gate's
+  enable). The ring's five registers now take phase gate 0's clock through a
+  buffer of their own, at 447.5 ps at the tree stage, not as sinks of the
+  register tree at about 995 ps.
+- Func setup (-29.6 ps on run 30, ``u_combiner.owner[0]`` into an entry
+  gate's enable). The owner and lock registers take the clock two buffers
+  above their leaf (904.7 ps at the tree stage).
+- Slew at the phase 0 gate copies' SE pins (1,773 ps on run 30). The tree
+  builder copies a gate with its tie input, so one TIELO drove three SE pins
+  about 400 um apart. ``repair_tie_fanout`` now runs after the tree (23 TIELO
+  and 26 TIEHI cells). The flow's SDC also repairs slew to 290 ps.
+- Clock slew (120.4 ps at TT on run 30). A leaf whose registers span more than
+  50 um is split into pieces of at most 40 um, each driven by a copy of the
+  leaf's buffer on the same net (11 leaves).
+- Port registers. Each leaf's port registers that sit more than 15 ps ahead of
+  the mean take a buffer of their own, in groups of at most 8 within 20 um.
+  The tree stage read -68.7 to +40.0 ps about the mean before and -25.1 to
+  +17.7 ps after (placement estimates, SS).
+
+Stage figures (func, setup at SS, hold at FF, flow reports)
+----------------------------------------------------------
+
+=============================== ========= ========= ======== ========== ============
+Stage                           Setup ps  TNS ps    Hold ps  Hold cells Clock slew ps
+=============================== ========= ========= ======== ========== ============
+clock tree and repair           -20.3     -174.8    -6.4     3.02%      81.9
+global route after repair       -27.3     -83.8     +10.0    3.93%      89.5
+detailed route (extracted)      -52.0     -3,691.5  -14.6    3.93%      81.3
+ECO and final (extracted)       -12.9     -25.4     -1.2     4.05%      81.3
+=============================== ========= ========= ======== ========== ============
+
+The final stage swapped 492 cells to SLVT (3.91% of the top's cells); 7
+endpoints still fail at SS. The ECO's setup repair stopped again with
+RSZ-0074 (net20720, FLW-0498).
+
+Sign-off
+--------
+
+Two partial runs beside each other, not a whole run: ``--only timing -j 8
+--out build/signoff_top31_timing`` (1,907 s) and ``--only layout,decks -j 6
+--out build/signoff_top31_layout`` (2,916 s). The layout part passes every
+check (placement, LVS, grid, power 232.21 mW, IR, macros, routing and DRC, on
+354 of 1,770 windows); its only failure is the pending M4.W.3 row, which
+nothing fails any more. The timing part:
+
+.. code-block:: text
+
+   setup/func/SS: -0.012862 ns, u_combiner.g_slice[3].count$_SDFF_PN0_/QN to u_combiner.g_slice[3].g_entry[0].u_entry_gate.u_icg/ENA; 7 of 17887 endpoints miss
+   hold/func/FF: -0.000323 ns, l2w_credit to l2_credit_return$_SDFF_PN0_/D; 1 of 17882 endpoints miss
+   hold/shift/SS: -0.017364 ns, cfg_hold_clear_color[6]$_SDFFE_PN0P_/QN to u_core_control.clear_color[6]$_SDFFE_PN0P_/D; 32 of 17955 endpoints miss
+   port_skew/func/SS/clk: 0.13434 ns (at most 0.05), l2w_valid_q$_SDFF_PN0_/CLK at 0.9832, mean 0.8489; 126 of 675 port registers over
+   port_skew/func/TT/clk: 0.098901 ns, l2w_valid_q at 0.7021, mean 0.6032; 2 of 675 over
+   slew/func/TT (clocks): 71.243 ps (at most 60), u_steering.g_lane[0].b_data_n[118]$_DFF_P_/CLK; 21 of 8129 pins over
+   slew/func/SS (data): 1 pins over; worst _30194_/B 0.4115 ns (at most 0.32)
+
+Shift setup now passes, and so do the slew at the gate copies and DRC. Setup
+in func is the same class of path as before, now from the slice FIFO's count
+rather than the owner. Two things got worse. Hold in shift misses on the APB
+registers into core registers (passed on run 30), paths that only shift times
+on one clock and that the flow repairs only at the tree stage, on placement
+estimates. Port skew at SS rose from 63.6 to 134.3 ps: the balancing at the
+tree read the port registers on placement estimates, it missed registers that
+also drive internal logic (``l2w_valid_q``), and the ungated register tree,
+behind seven delay buffers, comes out later at SS than the gated input stage
+once routed.
+
+Other checks on these netlists
+------------------------------
+
+``make sim-scan`` passes at both levels on slice run 22 and top run 31: the
+slice's 16 chains (634 to 635 flops, 146 s) and the top's 72 chains with all
+four slices (634 to 1,015 flops, shift, capture and shift, 1,091 s).
