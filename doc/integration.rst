@@ -119,10 +119,10 @@ At the top the slice's views are used as follows:
   slice run 22 it is 304.66 ps at SS, 222.56 ps at TT and 175.57 ps at FF, over
   10,155 flops.
 
-On slice run 22 and top run 30, ``make handoff`` at two threads took 267 s
-in all: 66 s for the top's abstract and SPEF and 60 to 67 s a corner for its
-models. Each top model has 1,222 lines of timing against ``clk``, and its 458
-input pins are limited to 320 ps. ``make pin-order`` on run 30's final DEF
+On slice run 22 and top run 31, ``make handoff`` at two threads took 45 s
+for the top's abstract and SPEF and 42 to 48 s a corner for its models (the
+slice's views, unchanged since run 22, were kept). The top's 458 input pins
+are limited to 320 ps in its models. ``make pin-order`` on run 31's final DEF
 passes: 685 south pins in 8 groups in the order of the table above.
 
 Channel partners

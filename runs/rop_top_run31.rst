@@ -90,3 +90,36 @@ Other checks on these netlists
 ``make sim-scan`` passes at both levels on slice run 22 and top run 31: the
 slice's 16 chains (634 to 635 flops, 146 s) and the top's 72 chains with all
 four slices (634 to 1,015 flops, shift, capture and shift, 1,091 s).
+
+A three-round ECO on the routed database (tried, not landed)
+-----------------------------------------------------------
+
+On a copy of run 31's routed database in a scratch worktree, the ECO was
+split into three rounds, each on parasitics extracted after the one before: a
+clock round that gave early port registers a buffer of their own and moved
+launching registers of failing gate enables one level up the tree (666 port
+registers read 890.7 to 972.8 ps at SS in the flow, mean 930.6 ps; 33 buffers
+and 3 registers moved), the functional repair, and a hold repair with the
+shift constraints (177 endpoints, worst -323.7 ps, repaired by 16 buffers and
+5 resized cells). The final stage then read -1,065.3 ps of setup at SS with
+129 failing endpoints: the functional round's hold repair had chained about
+ten HB4 delay cells on paths into the buffered port registers
+(``u_meta_cache.mshr_issue_ptr[0]`` to ``md_req_addr[7]``). The trial was
+stopped there and none of it landed. Two lessons stand: the flow's port
+register arrivals at SS (a spread of 82 ps) do not match sign-off's (190 ps
+on the same layout), and a clock move on a routed database must be followed
+by a hold repair that sees the moved registers' new arrivals with routed
+parasitics, with a setup guard.
+
+``make flat-timing`` on the same two layouts (both netlists, parasitics
+extracted for the top and for every slice copy) agrees with the top's
+sign-off on the views in func: setup -12.9 ps and hold +8.0 ps at SS, hold
+-0.7 ps at FF (sign-off -0.3 ps). Across the slice boundary its worst slacks
+are 34.6 ps of setup at SS and 4.2 ps of hold at FF. In shift the check reads
+hold -17.4 ps at SS, as sign-off does, and -4.0 ps at FF at
+``u_slice0/u_table.g_slot[21].written_value[36]_reg/SI``, which sign-off on
+the views does not see. Its shift setup (-1,878.5 ps at SS, ``md_req_addr[31]``
+into ``scan_out[7]``) is the check's own reading: the registers behind the
+tree builder's copies of the phase 0 gate are timed on ``clk`` there, where
+sign-off times them on ``shift_top``. ``scan_en`` reaches its 49,270 SE pins
+within 1,078.1 ps at SS (712.2 ps at FF), against the 1.5 ns budget.

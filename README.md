@@ -9,64 +9,65 @@ at 1.0 GHz (SS, 0.63 V, 100 C) as four identical color slices (`rop_slice`,
 hardened once, placed four times) under a top (`rop_top`), with 35 SRAMs, and
 is signed off in functional mode and in staggered scan shift.
 
-![rop_top, final layout](runs/rop_top_run30.png)
+![rop_top, final layout](runs/rop_top_run31.png)
 
-The picture is the top's final layout of top run 30: the four slices in one
+The picture is the top's final layout of top run 31: the four slices in one
 row along the north edge, the top's logic in the band below them, and the
 metadata cache's three SRAMs at the bottom of the spine.
 
 ## Status
 
-The slice is **signed off**: slice run 22 (803e2b9) gives `SIGNOFF PASS
-rop_slice` in a whole sign-off run (`runs/rop_slice_run22.rst`). The
-top's DRC run on top run 30 finds M4.W.3 markers inside the slices' layout,
-at the bank grid's via arrays, which the slice's own DRC (two draws of 40
-windows) does not find; that difference is open.
+The slice is **signed off**: slice run 22, with its final stage run again at
+de520d7, gives `SIGNOFF PASS rop_slice` in a whole sign-off run at 6b82dfc
+(`build/signoff_slice22d`, `runs/rop_top_run31.rst`).
 
-The top is **not signed off**. Top run 30 (f5d541c) is built from its
-floorplan on slice run 22's final views and routed through its ECO and final
-stage to GDS (`runs/rop_top_run30.rst`). Its sign-off was run in two parts, timing (`--only timing`) and layout (`--only layout,decks`), not as one whole run. Hold, capacitance, IR drop, routing, LVS and the grid pass; setup, data slew at 15 pins, clock slew, the port registers' skew at SS and 1,879 DRC markers of one rule fail (`runs/rop_top_run30.rst`).
-Each miss is a row of `signoff/pending` with its figure, run and cause.
+The top is **not signed off**. Top run 31 (0e10a58) is built from its
+global placement on slice run 22's final views and routed through its ECO and
+final stage to GDS (`runs/rop_top_run31.rst`). Its sign-off was run in two
+parts, timing (`--only timing`) and layout (`--only layout,decks`), not as one
+whole run. The layout part passes every check, DRC included. In timing, setup
+in func at SS (-12.9 ps), hold in func at FF (-0.3 ps) and in shift (-17.4 ps
+at SS), the port registers' skew (134.3 ps at SS), clock slew at TT (71.2 ps)
+and data slew at one pin (411.5 ps) fail. Each miss is a row of
+`signoff/pending` with its figure, run and cause. Hold and IR figures by level,
+mode and corner are in the hold and IR results (`doc/results.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +15.0 ps (whole sign-off); top -88.0 ps after the final stage (stage report: the phase ring into a phase gate's enable, 7 endpoints) ; in sign-off -29.6 ps in func at SS (3 endpoints, `u_combiner.owner[0]` into an entry gate's enable) and -88.0 ps in shift at SS (4 endpoints) | 803e2b9: slice run 22; f5d541c: top run 30 |
-| Hold | met at SS and FF in both modes | slice +0.9 ps at FF (whole sign-off); top +5.2 ps at FF in func after the final stage (stage report) ; in sign-off hold passes in both modes at SS, TT and FF | 803e2b9: slice run 22; f5d541c: top run 30 |
-| Hold buffers | under 8% of cell area | slice 5.45%; top 4.25% of its own cells after the final stage | 803e2b9: slice run 22; f5d541c: top run 30 |
-| Clock slew | 60 ps at TT | slice 50.1 ps at TT; top 130.8 ps at SS after the final stage (stage report) ; in sign-off 120.4 ps at TT (31 of 8,129 pins), port registers 63.6 ps from their mean at SS against 50 ps (TT and FF pass) | 803e2b9: slice run 22; f5d541c: top run 30 |
-| Data slew | the kit's 320 ps | slice 298.6 ps at SS (whole sign-off); top 15 pins over at SS in sign-off, worst 1,773 ps at the SE pins of the two copies of the phase 0 gate, tied by one TIELO about 400 um away (639 pins on run 25); capacitance passes | 803e2b9: slice run 22; f5d541c: top run 30 |
-| `scan_en` delay | the tester's 2 ns stop around a change | top 4,335.7 ps at SS through 34 buffers in series on run 25; a clustered tree gives 660.8 ps at SS after placement's repair, against a 1.5 ns budget (plan, Scan enable); not measured on run 30 | 68c12b2: top run 25 (`make flat-timing`); 11404cc: top run 26 |
-| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | slice 0.233% VDD, 0.244% VSS in sign-off; top 1.175% VDD, 1.178% VSS in sign-off at the workload's own power (2.912% on run 25); `make ir-shift` (both modes at 1.25 times) not run on these netlists | 803e2b9: slice run 22; f5d541c: top run 30 |
-| DRC | the kit's deck, no marker | slice passes in sign-off; top: 1,879 M4.W.3 markers (M4 width an even multiple of its minimum) at the slice grid's via arrays on the banks' M4 pins inside the slices, which the slice's own DRC does not find, not resolved; the rail via markers of run 25 (V1.M1.EN.1) are gone | 803e2b9: slice run 22; f5d541c: top run 30 |
+| Setup | met at SS, 5% OCV, 30 ps | slice +15.0 ps (whole sign-off); top -12.9 ps in func at SS (7 endpoints, a slice FIFO's count into an entry gate's enable), shift passes (+52.4 ps at SS) | de520d7: slice run 22; 0e10a58: top run 31 |
+| Hold | met at SS, TT and FF in both modes | slice +0.9 ps at FF (whole sign-off); top +8.0/+5.0/-0.3 ps in func and -17.4/-9.4/-3.4 ps in shift at SS/TT/FF | de520d7: slice run 22; 0e10a58: top run 31 |
+| Hold buffers | under 8% of cell area | slice 5.45%; top 4.05% of its own cells (`make check-cells`) | de520d7: slice run 22; 0e10a58: top run 31 |
+| Clock slew | 60 ps at TT | slice 50.1 ps; top 71.2 ps (21 of 8,129 pins; 120.4 ps on run 30); port registers 134.3 ps from their mean at SS, 98.9 ps at TT, 77.7 ps at FF against 50 ps | de520d7: slice run 22; 0e10a58: top run 31 |
+| Data slew | the kit's 320 ps | slice 298.6 ps at SS; top one pin at 411.5 ps at SS (15 pins and 1,773 ps on run 30); capacitance passes | de520d7: slice run 22; 0e10a58: top run 31 |
+| `scan_en` delay | the tester's 2 ns stop around a change | 1,078.1 ps at SS to the last of 49,270 SE pins against the tree's 1.5 ns budget (`make flat-timing`) | de520d7: slice run 22; 0e10a58: top run 31 |
+| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | slice 0.233% VDD, 0.244% VSS in sign-off; top 1.175% VDD, 1.178% VSS in sign-off at the workload's own power; at 1.25 times the functional workload (the higher) gives 0.248% at the slice, 1.468% at the top and 1.468% for both levels added (`make ir-shift` passes, `doc/results.rst`) | de520d7: slice run 22; 0e10a58: top run 31 |
+| DRC | the kit's deck, no marker | slice and top pass in sign-off (top: 354 of 1,770 windows); the 1,879 M4.W.3 markers of run 30 are gone with the bank via pads | de520d7: slice run 22; 0e10a58: top run 31 |
 | Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 40,721, top 23,014 of its own after synthesis, 185,898 in all against the 121,000 first planned (plan, Levels) | 28a27cb, `signoff --only size` passes at both levels |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
-| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops, top 8 of 1,014 to 1,015; `make sim-scan` passes at both levels on run 25's netlists; not run on the run 22 and run 30 netlists | 68c12b2: slice run 18, top run 25 |
-| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; three slice mutants survive within the bar and have no test yet (`runs/rop_slice_run22.rst`) | every CI run, whole sign-off runs |
-| CI | about 20 minutes | 17 of 17 steps in about 725 s on a clean clone with an empty HOME | 06adf8b, `runs/ci.rst` |
+| Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops; `make sim-scan` passes at both levels (the top with all four slices, 72 chains of 634 to 1,015 flops) | de520d7: slice run 22; 0e10a58: top run 31 |
+| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; slice 29 of 30 and 19 of 20: the slice's own bench now catches mutant 96; mutant 4 (a clock gate on the falling edge) changes no output in zero-delay simulation, and mutant 109 is the one that run 22's proof found equivalent | 6b82dfc: `build/signoff_slice22d` |
+| CI | about 20 minutes | see `runs/ci.rst` | `runs/ci.rst` |
 
 ## Open
 
-- Top timing: the phase ring flops are sinks of the register tree (995.5 ps)
-  while the phase gates take the clock near the root (176.1 ps), which is
-  the worst setup path. The register arrivals still spread 190 ps at SS and
-  clock slew is 130.8 ps at SS against 60 ps at TT; the trunk to the slices
-  and split spine leaves are not built.
-- Top shift timing in the flow: with `scan_en` held at its port, OpenSTA
-  times no register behind a clock gate in shift, so the flow's shift pass
-  repairs only the rest; sign-off times them (design review, first full
-  pass, case 9).
+- Top port registers: their clock arrivals spread 134.3 ps at SS. The tree
+  stage balances them on placement estimates, which read -25.1 to +17.7 ps;
+  once routed, the ungated register tree behind its seven delay buffers comes
+  out later at SS than the gated input stage, and `l2w_valid_q`, which also
+  drives internal logic, was not counted as a port register there.
+- Top hold in shift: APB registers into core registers, which only shift
+  times on one clock, are repaired only at the tree stage. A three-round ECO
+  (clock moves, func repair, shift hold repair) was tried on run 31's routed
+  database and not landed: its func hold repair chained delay cells on port
+  register paths and final setup fell to -1,065.3 ps (`runs/rop_top_run31.rst`).
+- Top setup in func: the slice FIFO's count into an entry gate's enable; the
+  owner and lock registers already take an earlier clock.
 - Top ECO: the setup repair stops with RSZ-0074 on nets whose global route
   does not reach all pins, and the stage has no slew repair.
-- `make signoff` has not run end to end from a clean checkout: the slice,
-  its sign-off and the top to GDS fit one session (about 4.5 hours), the
-  top's whole sign-off (2.4 hours at 12 cores on run 25) does not.
-- The hand-off views and the pin order check were rebuilt from slice run 22
-  and top run 30 (`make handoff`, `make pin-order` passes; integration notes,
-  Views). The hold and IR results document, `make ir-shift`, `make sim-scan`
-  and `make flat-timing` were not run on these databases, and there is no
-  release tag.
+- `make signoff` has not run end to end from a clean checkout, there is no
+  whole top sign-off run of run 31, and there is no release tag.
 
 ## Test command
 
@@ -88,8 +89,8 @@ run` at both levels, and then the project's checks: `make check-floorplan`,
 `make check-cells`, `make sim-reset4`, `make sim-scan`, `make flat-timing`,
 `make sim-workload` and `make ir-shift`. Only `SIGNOFF PASS` at both levels
 passes it. On slice run 22 the slice took about 2 hours to its final stage
-at 12 threads and its whole sign-off 26 minutes at 3 cores; on top run 30
-the top took about 65 minutes from its floorplan to GDS at 10 threads. The
+at 12 threads and its whole sign-off 26 minutes at 3 cores; on top run 31
+the top took about 70 minutes from its global placement to GDS at 10 threads. The
 top's whole sign-off (2.4 hours at 12 cores on run 25) comes on top, so it
 spans more than one session; each stage is kept and rerun only when its
 inputs' content changes.
