@@ -41,3 +41,8 @@ wall time of its lane, slice_function 525 s).
 At 06adf8b, on a clean clone with an empty HOME and nothing beside it: 17 of
 17 steps in about 725 s from the clone (top_function 725 s wall time of its
 lane, slice_function 413 s, scan_selftest 178 s).
+
+At fa80f1a, on a clean clone with an empty HOME, beside two ECO rounds of
+the top on 10 threads: 17 of 17 steps in 912 s (top_function 912 s wall time
+of its lane, slice_function 646 s with the slice's own bench, scan_selftest
+288 s).

@@ -91,25 +91,27 @@ Other checks on these netlists
 slice's 16 chains (634 to 635 flops, 146 s) and the top's 72 chains with all
 four slices (634 to 1,015 flops, shift, capture and shift, 1,091 s).
 
-A three-round ECO on the routed database (tried, not landed)
------------------------------------------------------------
+ECO rounds on the routed database (tried, not landed)
+-----------------------------------------------------
 
-On a copy of run 31's routed database in a scratch worktree, the ECO was
-split into three rounds, each on parasitics extracted after the one before: a
-clock round that gave early port registers a buffer of their own and moved
-launching registers of failing gate enables one level up the tree (666 port
-registers read 890.7 to 972.8 ps at SS in the flow, mean 930.6 ps; 33 buffers
-and 3 registers moved), the functional repair, and a hold repair with the
-shift constraints (177 endpoints, worst -323.7 ps, repaired by 16 buffers and
-5 resized cells). The final stage then read -1,065.3 ps of setup at SS with
-129 failing endpoints: the functional round's hold repair had chained about
-ten HB4 delay cells on paths into the buffered port registers
-(``u_meta_cache.mshr_issue_ptr[0]`` to ``md_req_addr[7]``). The trial was
-stopped there and none of it landed. Two lessons stand: the flow's port
-register arrivals at SS (a spread of 82 ps) do not match sign-off's (190 ps
-on the same layout), and a clock move on a routed database must be followed
-by a hold repair that sees the moved registers' new arrivals with routed
-parasitics, with a setup guard.
+Two trials ran from run 31's routed database in a scratch worktree; neither
+landed. The first split the ECO into three rounds, each on parasitics
+extracted after the one before: a clock round that gave early port registers
+a buffer of their own and moved the launching registers of failing gate
+enables one level up the tree (666 port registers read 890.7 to 972.8 ps at
+SS in the flow, mean 930.6 ps; 33 buffers, 3 registers moved), the functional
+repair, and a hold repair with the shift constraints (177 endpoints, worst
+-323.7 ps, 16 buffers and 5 resized cells). The final stage read -1,065.3 ps
+of setup at SS with 129 failing endpoints. The second trial left out the
+clock round and gave -1,066.0 ps, so the shift round is the cause: it chained
+about ten HB4 delay cells on ``u_meta_cache.mshr_issue_ptr[0]`` into
+``md_req_addr[7]``. In the flow's shift view the registers behind the tree
+builder's copies of the phase 0 gate keep ``clk`` (the same reading as flat
+timing's), so the repair saw hold misses of up to -323.7 ps that sign-off
+does not, and the shift period left it no setup guard. Two lessons stand: the
+flow's port register arrivals at SS (a spread of 82 ps) do not match
+sign-off's (190 ps on the same layout), and a shift hold repair needs the
+shift clock on every copy of the phase gates and a guard on functional setup.
 
 ``make flat-timing`` on the same two layouts (both netlists, parasitics
 extracted for the top and for every slice copy) agrees with the top's

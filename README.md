@@ -48,7 +48,7 @@ mode and corner are in the hold and IR results (`doc/results.rst`).
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops; `make sim-scan` passes at both levels (the top with all four slices, 72 chains of 634 to 1,015 flops) | de520d7: slice run 22; 0e10a58: top run 31 |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; slice 29 of 30 and 19 of 20: the slice's own bench now catches mutant 96; mutant 4 (a clock gate on the falling edge) changes no output in zero-delay simulation, and mutant 109 is the one that run 22's proof found equivalent | 6b82dfc: `build/signoff_slice22d` |
-| CI | about 20 minutes | see `runs/ci.rst` | `runs/ci.rst` |
+| CI | about 20 minutes | 17 of 17 steps in 912 s on a clean clone with an empty HOME, beside a top ECO run | fa80f1a, `runs/ci.rst` |
 
 ## Open
 
@@ -58,10 +58,12 @@ mode and corner are in the hold and IR results (`doc/results.rst`).
   out later at SS than the gated input stage, and `l2w_valid_q`, which also
   drives internal logic, was not counted as a port register there.
 - Top hold in shift: APB registers into core registers, which only shift
-  times on one clock, are repaired only at the tree stage. A three-round ECO
-  (clock moves, func repair, shift hold repair) was tried on run 31's routed
-  database and not landed: its func hold repair chained delay cells on port
-  register paths and final setup fell to -1,065.3 ps (`runs/rop_top_run31.rst`).
+  times on one clock, are repaired only at the tree stage. An ECO round with
+  the shift constraints on run 31's routed database was tried twice and not
+  landed: in the flow's shift view the registers behind the copies of the
+  phase 0 gate keep `clk`, the repair chained delay cells on paths that
+  sign-off does not see failing, and final setup fell to -1,066.0 ps
+  (`runs/rop_top_run31.rst`).
 - Top setup in func: the slice FIFO's count into an entry gate's enable; the
   owner and lock registers already take an earlier clock.
 - Top ECO: the setup repair stops with RSZ-0074 on nets whose global route
