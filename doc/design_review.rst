@@ -412,3 +412,25 @@ fresh review of the plan was needed.
        again. The same registers share the functional tree and are repaired
        in func, and sign-off times them in shift itself.
      - signoff ``slack`` in shift
+   * - 10
+     - The slice grid's M4-M5 vias on the banks' M4 pins took the pins' full
+       96 nm height, an even multiple of the M4 width (M4.W.3). The banks have
+       no layout, so the top's DRC saw 1,879 such pads standing alone, while
+       the slice's own DRC takes each bank as a black box (top run 30).
+     - moderate
+     - The slice's final stage gives those 3,360 vias a 72 nm pad inside the
+       pin. A probe of the rule alone found 6,720 edges on slice run 22's GDS
+       and none after; the slice's views did not change.
+     - signoff ``drc`` at the top (top run 31: passes on 354 of 1,770
+       windows)
+   * - 11
+     - A hold repair with the shift constraints on the routed top sees the
+       registers behind the copies of the phase 0 gate on ``clk``, as flat
+       timing does, and repaired hold misses of up to -323.7 ps that sign-off
+       does not see, with delay cells that cost functional setup 1,066 ps
+       (two trials on top run 31's routed database).
+     - serious
+     - Open. Not landed; the flow repairs shift hold at the tree stage only,
+       and top run 31 misses hold in shift by 17.4 ps at SS on APB registers
+       into core registers.
+     - signoff ``slack`` in shift; ``make flat-timing`` in shift
