@@ -47,7 +47,7 @@ mode and corner are in the hold and IR results (`doc/results.rst`).
 | Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 40,721, top 23,014 of its own after synthesis, 185,898 in all against the 121,000 first planned (plan, Levels) | 28a27cb, `signoff --only size` passes at both levels |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops; `make sim-scan` passes at both levels (the top with all four slices, 72 chains of 634 to 1,015 flops) | de520d7: slice run 22; 0e10a58: top run 31 |
-| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; slice 29 of 30 and 19 of 20: the slice's own bench now catches mutant 96; mutant 4 (a clock gate on the falling edge) changes no output in zero-delay simulation, and mutant 109 is the one that run 22's proof found equivalent | 6b82dfc: `build/signoff_slice22d` |
+| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; slice 29 of 30, and 20 of 20 in control with one proved equivalent: the slice's own bench now catches mutant 96, and the survivor, mutant 4 (a clock gate on the falling edge), changes no output in zero-delay simulation; by the top's bench alone, which binds at a release, 96.7% and 95.0% | 6b82dfc: `build/signoff_slice22d` |
 | CI | about 20 minutes | 17 of 17 steps in 912 s on a clean clone with an empty HOME, beside a top ECO run | fa80f1a, `runs/ci.rst` |
 
 ## Open
