@@ -46,3 +46,6 @@ At fa80f1a, on a clean clone with an empty HOME, beside two ECO rounds of
 the top on 10 threads: 17 of 17 steps in 912 s (top_function 912 s wall time
 of its lane, slice_function 646 s with the slice's own bench, scan_selftest
 288 s).
+
+At 47d6c8a (documents only since fa80f1a), on a clean clone with an empty
+HOME and nothing beside it: 17 of 17 steps in 749 s.
