@@ -49,6 +49,8 @@ detailed route (extracted)      -52.0     -3,691.5  -14.6    3.93%      81.3
 ECO and final (extracted)       -12.9     -25.4     -1.2     4.05%      81.3
 =============================== ========= ========= ======== ========== ============
 
+Stage times (``logs/*.time``, 10 threads): global placement 255 s, placement 97 s, clock tree 184 s, its repair 294 s, shift pass 99 s, global route 537 s, detailed route 1,308 s, ECO 838 s, final 194 s, 65 minutes in all with extraction and GDS.
+
 The final stage swapped 492 cells to SLVT (3.91% of the top's cells); 7
 endpoints still fail at SS. The ECO's setup repair stopped again with
 RSZ-0074 (net20720, FLW-0498).

@@ -92,7 +92,7 @@ run` at both levels, and then the project's checks: `make check-floorplan`,
 `make sim-workload` and `make ir-shift`. Only `SIGNOFF PASS` at both levels
 passes it. On slice run 22 the slice took about 2 hours to its final stage
 at 12 threads and its whole sign-off 26 minutes at 3 cores; on top run 31
-the top took about 70 minutes from its global placement to GDS at 10 threads. The
+the top took 65 minutes from its global placement to GDS at 10 threads (stage logs). The
 top's whole sign-off (2.4 hours at 12 cores on run 25) comes on top, so it
 spans more than one session; each stage is kept and rerun only when its
 inputs' content changes.
