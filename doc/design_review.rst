@@ -430,7 +430,26 @@ fresh review of the plan was needed.
        does not see, with delay cells that cost functional setup 1,066 ps
        (two trials on top run 31's routed database).
      - serious
-     - Open. Not landed; the flow repairs shift hold at the tree stage only,
-       and top run 31 misses hold in shift by 17.4 ps at SS on APB registers
-       into core registers.
+     - The trim ECO lists the shift hold misses in a session of its own, with
+       the shift constraints read alone and SS alone loaded; there every copy
+       of the phase 0 gate carries ``shift_top`` (the stage stops where one
+       does not), and the list matches sign-off's (-17.4 ps at
+       ``u_core_control.clear_color[6]`` on top run 31). The trim then puts a
+       delay cell at each listed pin whose functional setup slack is at least
+       60 ps (top runs 32 and 33). The earlier reading came from a session
+       that had read the functional constraints first.
      - signoff ``slack`` in shift; ``make flat-timing`` in shift
+   * - 12
+     - The tree stage balanced the port registers around their own mean, and
+       took as port registers only those behind a port's buffers. The
+       budgets count from the mean of all registers on the clock, 26 ps
+       earlier at SS, and ``l2w_valid_q``, which also drives internal logic,
+       was left out: routed, 126 of 675 port registers lay outside 50 ps of
+       that mean, the worst 134.3 ps (top run 31).
+     - serious
+     - The tree stage and the trim ECO take the registers on the timed paths
+       from the functional inputs and to the outputs (the same 675 as
+       sign-off's) and the mean of all registers. The combiner's output
+       registers stay late: their setup from the entries needs the late
+       clock, and their hold to the ports leaves 5 to 20 ps (top run 33).
+     - signoff ``port_skew``

@@ -263,6 +263,21 @@ group.
 The tester's timing sets for the scan pins are given in Integration notes,
 section Test.
 
+The budgets count from the mean clock arrival of all registers on the clock,
+midway between early and late, and every register on a port path must take
+the clock within 50 ps (5% of the period) of that mean at every corner. The
+port registers are those on the timed paths from the functional inputs and to
+the outputs (675 on ``clk``), not only those behind a port's buffers: a
+register such as ``l2w_valid_q`` also drives internal logic. The flow holds
+them to the window twice: at the tree stage on placement estimates, by leaf
+(a buffer of their own for an early leaf, the net above for a late one), and
+in the trim ECO on the routed and extracted top, where a register outside may
+take another leaf of its gating when it lies inside that leaf's extent (the
+estimate is then within a few ps of the routed arrival; top run 32). The
+combiner's output registers are the hard case: their setup from the entries
+wants them late, and their hold to the ports wants them no earlier (record
+Top run 33).
+
 Every slice port is registered within a few microns of its pin on both sides
 of the boundary, and flow control across it uses credits, so no combinational
 path crosses between levels. We plan each slice port at 600 ps of external

@@ -136,19 +136,68 @@ estimate_parasitics -placement
 utl::info FLW 484 "$split_count long leaf nets split"
 
 # PORT REGISTERS
-# Each port register must take the clock within 50 ps of their mean. Registers behind clock gates
-# come early and those under the copies of phase gate 0 at the corners late (63.6 ps at SS on top
-# run 30). The port registers of a leaf net that is early on average get a buffer of their own;
-# those of a late leaf take the net above it, where the leaf's driver is a buffer and that net
-# stays small.
+# Each port register must take the clock within 50 ps of the mean arrival at all registers of
+# clk, from which the port budgets count. Registers behind clock gates come early and those under
+# the copies of phase gate 0 at the corners late (63.6 ps at SS on top run 30). The port registers
+# of a leaf net that is early on average get a buffer of their own; those of a late leaf take the
+# net above it, where the leaf's driver is a buffer and that net stays small.
+# Until top run 31 the registers were those behind a port's buffers alone, and they were balanced
+# around their own mean: routed, the combiner's output registers came 34 to 65 ps after the mean
+# of all registers at SS, and l2w_valid_q, which also drives internal logic, 134 ps. The registers
+# are now those on the timed paths from the functional inputs and to the outputs, as the budgets
+# read them.
 set port_flops {}
-foreach bterm [$block getBTerms] {
-  set cells [pin_register_cells $bterm]
-  if {[llength $cells]} {
-    lappend port_flops [lindex $cells end]
+set functional_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk rst_n presetn}} {
+    lappend functional_inputs $port
+  }
+}
+proc port_flop_of {pin} {
+  global block
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {DFF|SDF} [get_property $cell ref_name]]} {
+    return NULL
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [get_full_name $cell]]
+  }
+  return $inst
+}
+foreach path_end [find_timing_paths -from $functional_inputs -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 1] {
+  set clock [get_property $path_end endpoint_clock]
+  if {$clock eq "" || [get_name $clock] ne "clk"} continue
+  set inst [port_flop_of [get_property $path_end endpoint]]
+  if {$inst ne "NULL"} {
+    lappend port_flops $inst
+  }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+  -endpoint_path_count 50 -unique_paths_to_endpoint] {
+  set clock [get_property $path_end startpoint_clock]
+  if {$clock eq "" || [get_name $clock] ne "clk"} continue
+  set pin [get_property $path_end startpoint]
+  if {[get_property $pin is_port]} continue
+  set inst [port_flop_of $pin]
+  if {$inst ne "NULL"} {
+    lappend port_flops $inst
   }
 }
 set port_flops [lsort -unique $port_flops]
+proc all_register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![regexp {DFF|SDF} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {![catch {clock_arrival [get_full_name $pin] clk} arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
 proc port_arrivals {flops} {
   set arrivals {}
   foreach flop $flops {
@@ -160,12 +209,12 @@ proc port_arrivals {flops} {
 }
 proc port_spread {arrivals} {
   set values [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set mean [all_register_mean]
   return [list $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
 }
 set arrivals [port_arrivals $port_flops]
 lassign [port_spread $arrivals] mean early late
-utl::info FLW 485 [format "%d port registers clocked by clk: mean %.1f ps, %.1f to +%.1f ps" \
+utl::info FLW 485 [format "%d port registers clocked by clk: mean of all registers %.1f ps, ports %.1f to +%.1f ps" \
   [dict size $arrivals] $mean $early $late]
 set tolerance 15.0
 for {set round 0} {$round < 2} {incr round} {

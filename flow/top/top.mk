@@ -17,7 +17,7 @@ TOP_VIEWS = $(SLICE_VIEWS)/rop_slice.lef $(addprefix $(SLICE_VIEWS)/rop_slice_,S
 TOP_ENV = DESIGN=rop_top BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" SLICE_VIEWS=$(SLICE_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views \
-  test-top-checks cts-top groute-top route-top eco-top final-top gds-top
+  test-top-checks cts-top groute-top route-top eco-top trim-top final-top gds-top
 
 top: gds-top $(TOP)/reports/final.png ir-floorplan
 synth-top: $(TOP)/1_synth.v
@@ -30,6 +30,7 @@ cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
 eco-top: $(TOP)/9_eco.odb
+trim-top: $(TOP)/9_1_trim.odb
 final-top: $(TOP)/9_final.odb
 gds-top: $(TOP)/9_final.gds
 slice-views:
@@ -129,8 +130,26 @@ $(TOP)/9_eco.odb: $(TOP)/9_eco.key
 	@head -9 $(TOP)/reports/eco_before.rpt
 $(TOP)/9_eco.spef: $(TOP)/9_eco.odb flow/top/extract.tcl
 	$(call run_stage,9_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_eco $(OPENROAD) flow/top/extract.tcl)
-$(TOP)/9_final.key: $(TOP)/9_eco.odb $(TOP)/9_eco.spef FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_eco.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
+
+# Trim ECO on the first ECO's database: the shift hold misses listed in a session of their own at
+# SS with the shift constraints, then one round of port-register clock taps, clock slew, delay
+# cells for the listed shift misses and the last hold, slew and setup repair, with only the
+# touched nets routed again
+$(TOP)/9_1_shift.key: $(TOP)/9_eco.odb $(TOP)/9_eco.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_eco.key flow/top/trim_shift.tcl $(TOP_COMMON) constraints/rop_top_shift.sdc \
+	  -- "$(OPENROAD_VERSION)"
+$(TOP)/reports/trim_shift_hold.txt: $(TOP)/9_1_shift.key
+	$(call run_stage,9_1_shift,$(TOP),env $(TOP_ENV) TRIM_FROM=9_eco $(OPENROAD) flow/top/trim_shift.tcl)
+$(TOP)/9_1_trim.key: $(TOP)/reports/trim_shift_hold.txt FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_1_shift.key flow/top/trim.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
+$(TOP)/9_1_trim.odb: $(TOP)/9_1_trim.key
+	$(call run_stage,9_1_trim,$(TOP),env $(TOP_ENV) TRIM_FROM=9_eco $(OPENROAD) flow/top/trim.tcl)
+	@grep -h "port registers after the repair" $(TOP)/logs/9_1_trim.log
+$(TOP)/9_1_trim.spef: $(TOP)/9_1_trim.odb flow/top/extract.tcl
+	$(call run_stage,9_1_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_1_trim $(OPENROAD) flow/top/extract.tcl)
+$(TOP)/9_final.key: $(TOP)/9_1_trim.odb $(TOP)/9_1_trim.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_1_trim.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  -- "$(OPENROAD_VERSION)"
 $(TOP)/9_final.odb: $(TOP)/9_final.key
 	$(call run_stage,9_final,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/final.tcl)

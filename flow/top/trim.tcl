@@ -1,0 +1,610 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_route.tcl
+
+# TRIM ECO ON THE ROUTED TOP
+# The second ECO round on the routed and extracted top, for what the first round's repair does not
+# see. Each edit is chosen on the extracted parasitics and the flow's constraints, at SS and FF:
+#  1. port registers: the clock arrival at each register on a port path, midway between early and
+#     late, is held within the specification's 50 ps (5% of the 1 ns period) of the mean arrival of
+#     all registers at every corner. The tree stage balances them on placement estimates; routed,
+#     the combiner's output registers came 34 to 65 ps late at SS on top run 31. A clock gate whose
+#     registers are nearly all port registers takes its clock from further up its own branch, and a
+#     register still outside takes a leaf of the same gating around it. Each move keeps the setup
+#     and hold slack of the paths into and out of the moved registers. A register that launches a
+#     setup miss may take an earlier leaf the same way.
+#  2. shift hold: each endpoint in the shift session's list (trim_shift.tcl) gets a delay cell at
+#     its pin where its functional setup slack allows.
+#  3. hold at FF and setup at SS by the resizer, with margins; a data slew miss by a buffer halfway
+#     along its wire.
+# Only the touched nets are routed again.
+set from $::env(TRIM_FROM)
+set skew_limit 50.0
+set skew_goal 35.0
+set setup_guard 10.0
+set hold_guard 5.0
+set shift_margin 8.0
+set shift_setup_need 60.0
+
+load_top_corners $top_build/$from.odb
+set_top_rc
+foreach corner {SS FF} {
+  read_spef -corner $corner $top_build/$from.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+  read_spef -corner $corner $top_build/$from.spef
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+report_top_stage trim_before
+
+set block [ord::get_db_block]
+remove_fillers
+eco_snapshot
+global_route -start_incremental
+
+set trim_log [open $top_build/reports/trim_edits.txt w]
+puts $trim_log "# Edits of the trim ECO (flow/top/trim.tcl), in the order made"
+proc trim_note {text} {
+  global trim_log
+  puts $trim_log $text
+  utl::info FLW 570 $text
+}
+
+# CLOCK TREE HELPERS
+proc is_flop_master {name} {
+  return [regexp {DFF|SDF} $name]
+}
+proc clock_input_iterm {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match BUF* $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
+}
+# The source of a gate's enable: the net above its buffers, or the constant of a tie cell. The tree
+# builder's copies of a gate have enables of their own, buffered from one net, and ties of their own.
+proc signal_root {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIEHI* $master]} {
+      return 1
+    }
+    if {[string match TIELO* $master]} {
+      return 0
+    }
+    if {![string match BUF* $master]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return -
+}
+proc net_key {net} {
+  # What a clock net carries: the enables of the clock gates above it and its root. Two nets with
+  # one key pass the same pulses, so a register may move between them.
+  set key {}
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [concat $key [list root:[$net getName]]]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend key gate:[signal_root [[$driver findITerm ENA] getNet]]/[signal_root [[$driver findITerm SE] getNet]]
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [concat $key [list root:[$net getName]]]
+    }
+  }
+  return $key
+}
+proc sink_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+# Registers below a net through buffers, not through another gate
+proc flops_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_flop_master $master]} {
+      lappend found $inst
+    } elseif {[string match BUF* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        set found [concat $found [flops_below $out]]
+      }
+    }
+  }
+  return $found
+}
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [sink_name $iterm]]]
+}
+# Mid arrival of the rising edge of clk at a pin in ps at SS and FF, as the port budgets count it
+proc mids {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk SS] || ![dict exists $times clk FF]} {
+    utl::error FLW 571 "no clk arrival at [get_full_name $pin]"
+  }
+  return [list [expr {1e12 * [dict get $times clk SS]}] [expr {1e12 * [dict get $times clk FF]}]]
+}
+proc pin_slack {pin side} {
+  set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+  if {$slack eq "" || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+# Worst slacks around a set of registers: setup and hold into their data pins and out of their
+# outputs
+proc flop_slacks {insts} {
+  set d_setup 1e6
+  set d_hold 1e6
+  set q_setup 1e6
+  set q_hold 1e6
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set mterm [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || $mterm eq "CLK"} continue
+      set pin [sta_pin $iterm]
+      if {[$iterm isOutputSignal]} {
+        set q_setup [expr {min($q_setup, [pin_slack $pin max])}]
+        set q_hold [expr {min($q_hold, [pin_slack $pin min])}]
+      } else {
+        set d_setup [expr {min($d_setup, [pin_slack $pin max])}]
+        set d_hold [expr {min($d_hold, [pin_slack $pin min])}]
+      }
+    }
+  }
+  return [list $d_setup $d_hold $q_setup $q_hold]
+}
+# Whether a clock shift of (SS, FF) ps at these registers keeps the guards
+proc shift_allowed {slacks shift_ss shift_ff} {
+  global setup_guard hold_guard
+  lassign $slacks d_setup d_hold q_setup q_hold
+  return [expr {$d_setup + $shift_ss >= $setup_guard && $d_hold - $shift_ff >= $hold_guard &&
+    $q_setup - $shift_ss >= $setup_guard && $q_hold + $shift_ff >= $hold_guard}]
+}
+
+# 1. PORT REGISTERS
+# Registers on the paths from the functional inputs and to the outputs, clocked by clk. The resets
+# are bounded by a maximum delay alone, with no port budget.
+proc port_registers {} {
+  set found {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk rst_n presetn}} {
+      lappend inputs $port
+    }
+  }
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -corner SS -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock eq "" || [get_name $clock] ne "clk"} continue
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    if {![is_flop_master [get_property $cell ref_name]]} continue
+    dict set found [get_full_name $cell] 1
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -corner SS -group_path_count 1000000 \
+    -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    set clock [get_property $path_end startpoint_clock]
+    if {$clock eq "" || [get_name $clock] ne "clk"} continue
+    set pin [get_property $path_end startpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![is_flop_master [get_property $cell ref_name]]} continue
+    dict set found [get_full_name $cell] 1
+  }
+  return [dict keys $found]
+}
+
+sta::worst_slack_cmd max
+# In the session's unit, ps
+set mean_ss [mean_clock_arrival clk SS]
+set mean_ff [mean_clock_arrival clk FF]
+set ports {}
+foreach name [port_registers] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 572 "no instance for port register $name"
+  }
+  dict set ports [$inst getName] 1
+}
+utl::info FLW 573 [format "%d port registers on clk; mean clk arrival %.1f ps at SS, %.1f ps at FF" \
+  [dict size $ports] $mean_ss $mean_ff]
+proc deviation {inst} {
+  global mean_ss mean_ff
+  lassign [mids [sta_pin [$inst findITerm CLK]]] ss ff
+  return [list [expr {$ss - $mean_ss}] [expr {$ff - $mean_ff}]]
+}
+proc port_spread {} {
+  global ports block
+  set ::outside_list {}
+  set worst 0.0
+  set worst_name ""
+  set outside 0
+  foreach name [dict keys $ports] {
+    lassign [deviation [$block findInst $name]] ss ff
+    set off [expr {max(abs($ss), abs($ff))}]
+    if {$off > 50.0} {
+      incr outside
+      lappend ::outside_list [list $name [format "%.1f/%.1f" $ss $ff]]
+    }
+    if {$off > $worst} {
+      set worst $off
+      set worst_name $name
+    }
+  }
+  return [list $worst $worst_name $outside]
+}
+lassign [port_spread] worst worst_name outside
+trim_note [format "port registers before: worst %.1f ps from the mean at %s, %d outside 50 ps" $worst $worst_name $outside]
+
+# The setup misses at SS that 1d may serve, gathered before any edit: launching register,
+# slack and endpoint
+set setup_misses {}
+foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max 0] {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} continue
+  set start_cell [get_cells -of_objects $start]
+  if {![is_flop_master [get_property $start_cell ref_name]]} continue
+  set flop [$block findInst [string map {[ \\[ ] \\]} [get_full_name $start_cell]]]
+  if {$flop eq "NULL"} {
+    set flop [$block findInst [get_full_name $start_cell]]
+  }
+  if {$flop eq "NULL"} continue
+  lappend setup_misses [$flop getName] [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]
+}
+
+# 1a. Clock gates of port registers take their clock from further up their branch
+set gate_moves 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out eq "NULL"} continue
+  set below [flops_below $out]
+  set port_flops {}
+  foreach flop $below {
+    if {[dict exists $ports [$flop getName]]} {
+      lappend port_flops $flop
+    }
+  }
+  if {[llength $port_flops] < 8 || [llength $port_flops] < 0.9 * [llength $below]} continue
+  set devs [lmap flop $port_flops {deviation $flop}]
+  set cost 0.0
+  foreach dev $devs {
+    set cost [expr {max($cost, abs([lindex $dev 0]), abs([lindex $dev 1]))}]
+  }
+  if {$cost <= $skew_goal} continue
+  set clock_iterm [$gate findITerm CLK]
+  lassign [mids [sta_pin $clock_iterm]] now_ss now_ff
+  set slacks [flop_slacks $below]
+  lassign [flop_slacks [list $gate]] gate_setup
+  set best ""
+  set best_cost $cost
+  set net [$clock_iterm getNet]
+  for {set level 1} {$level <= 4} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set up_iterm [$driver findITerm A]
+    set net [$up_iterm getNet]
+    lassign [mids [sta_pin $up_iterm]] up_ss up_ff
+    set shift_ss [expr {$up_ss - $now_ss}]
+    set shift_ff [expr {$up_ff - $now_ff}]
+    set new_cost 0.0
+    foreach dev $devs {
+      set new_cost [expr {max($new_cost, abs([lindex $dev 0] + $shift_ss), abs([lindex $dev 1] + $shift_ff))}]
+    }
+    set allowed [expr {[shift_allowed $slacks $shift_ss $shift_ff] && $gate_setup + $shift_ss >= $setup_guard}]
+    trim_note [format "  gate %s, level %d up (%s): shift %.1f/%.1f ps, worst %.1f ps from the mean (now %.1f), %s (slacks in %.1f/%.1f, out %.1f/%.1f, enable %.1f)" \
+      [$gate getName] $level [$net getName] $shift_ss $shift_ff $new_cost $cost [expr {$allowed ? "allowed" : "refused by slack"}] {*}$slacks $gate_setup]
+    if {$allowed && $new_cost < $best_cost - 5.0} {
+      set best $net
+      set best_cost $new_cost
+    }
+  }
+  if {$best ne ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr gate_moves
+    trim_note [format "gate %s: clock from %s, %d port registers of %d, worst %.1f ps from the mean estimated (was %.1f)" \
+      [$gate getName] [$best getName] [llength $port_flops] [llength $below] $best_cost $cost]
+  }
+}
+
+# 1b. Port registers still outside the goal take a nearby leaf of the same gating
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set flops 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[is_flop_master [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if {$flops == 0 || $others > 0} continue
+  # The leaf's extent, its driver and registers, inside which a new register adds only a short stub
+  lassign [$driver getLocation] x0 y0
+  set x1 $x0
+  set y1 $y0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  dict set leaves [$net getName] [list [net_key $net] $flops [list $x0 $y0 $x1 $y1] 0]
+}
+set register_moves 0
+# TRIM_REGISTER_TAPS=0 leaves every register's clock pin where it is (1b and 1d), for comparison
+if {[info exists ::env(TRIM_REGISTER_TAPS)] && !$::env(TRIM_REGISTER_TAPS)} {
+  set port_names {}
+} else {
+  set port_names [dict keys $ports]
+}
+foreach name $port_names {
+  set flop [$block findInst $name]
+  lassign [deviation $flop] dev_ss dev_ff
+  set cost [expr {max(abs($dev_ss), abs($dev_ff))}]
+  if {$cost <= $skew_goal} continue
+  set clock_iterm [$flop findITerm CLK]
+  set own [$clock_iterm getNet]
+  set key [net_key $own]
+  lassign [$flop getLocation] x y
+  set slacks [flop_slacks [list $flop]]
+  set best ""
+  set best_cost $cost
+  set near 0
+  foreach leaf_name [dict keys $leaves] {
+    lassign [dict get $leaves $leaf_name] leaf_key count box added
+    if {$leaf_name eq [$own getName] || $leaf_key ne $key || $count >= 12 || $added >= 2} continue
+    # Routed, a pin outside the leaf's extent came 28 to 51 ps later than the leaf's registers
+    # (first trial on top run 31): only registers inside it may join
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 - 1000 || $x > $x1 + 1000 || $y < $y0 - 1000 || $y > $y1 + 1000} continue
+    set leaf [$block findNet $leaf_name]
+    # The nearest register on the leaf within reach stands for the arrival there
+    set nearest ""
+    set distance 1e9
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] sx sy
+      set d [expr {(abs($sx - $x) + abs($sy - $y)) / 1000.0}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $iterm
+      }
+    }
+    if {$nearest eq ""} continue
+    incr near
+    lassign [mids [sta_pin $nearest]] leaf_ss leaf_ff
+    set new_ss [expr {$leaf_ss - $mean_ss}]
+    set new_ff [expr {$leaf_ff - $mean_ff}]
+    set new_cost [expr {max(abs($new_ss), abs($new_ff))}]
+    if {$new_cost >= $best_cost - 2.0} continue
+    if {![shift_allowed $slacks [expr {$new_ss - $dev_ss}] [expr {$new_ff - $dev_ff}]]} continue
+    set best $leaf
+    set best_cost $new_cost
+  }
+  if {$best ne ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    lassign [dict get $leaves [$best getName]] leaf_key count box added
+    dict set leaves [$best getName] [list $leaf_key [expr {$count + 1}] $box [expr {$added + 1}]]
+    incr register_moves
+    trim_note [format "register %s: clock from %s, %.1f ps from the mean estimated (was %.1f)" $name \
+      [$best getName] $best_cost $cost]
+  } else {
+    trim_note [format "register %s: %.1f ps from the mean, no leaf of its gating around it serves (%d leaves of its gating around it, slacks %.1f/%.1f/%.1f/%.1f)" $name $cost $near {*}$slacks]
+  }
+}
+lassign [port_spread] worst worst_name outside
+trim_note [format "port registers after %d gate and %d register moves: worst %.1f ps from the mean at %s, %d outside 50 ps (moved pins without wires)" \
+  $gate_moves $register_moves $worst $worst_name $outside]
+foreach line $::outside_list {
+  trim_note "  outside: [lindex $line 0] [lindex $line 1]"
+}
+
+# 1d. Setup misses at SS whose launching register can take an earlier leaf of its gating around it:
+# the count of the combiner's slice FIFO into an entry gate's enable (-12.9 ps on top run 31), whose
+# gate takes its clock about 450 ps ahead of the count register
+# (the misses are gathered before any edit, since the timer crashed in find_timing_paths after
+# the clock pins had moved)
+set skew_moves 0
+if {![llength $port_names]} {
+  set setup_misses {}
+}
+set skew_moved {}
+foreach {flop_name slack end_name} $setup_misses {
+  if {[dict exists $skew_moved $flop_name]} continue
+  dict set skew_moved $flop_name 1
+  set flop [$block findInst $flop_name]
+  set clock_iterm [$flop findITerm CLK]
+  set own [$clock_iterm getNet]
+  set key [net_key $own]
+  lassign [$flop getLocation] x y
+  lassign [mids [sta_pin $clock_iterm]] now_ss now_ff
+  lassign [flop_slacks [list $flop]] d_setup d_hold q_setup q_hold
+  set need [expr {$setup_guard - $slack}]
+  set best ""
+  set best_shift 0.0
+  foreach leaf_name [dict keys $leaves] {
+    lassign [dict get $leaves $leaf_name] leaf_key count box added
+    if {$leaf_name eq [$own getName] || $leaf_key ne $key || $count >= 12 || $added >= 2} continue
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 - 1000 || $x > $x1 + 1000 || $y < $y0 - 1000 || $y > $y1 + 1000} continue
+    set leaf [$block findNet $leaf_name]
+    set nearest ""
+    set distance 1e9
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] sx sy
+      set d [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $iterm
+      }
+    }
+    if {$nearest eq ""} continue
+    lassign [mids [sta_pin $nearest]] leaf_ss leaf_ff
+    set shift_ss [expr {$leaf_ss - $now_ss}]
+    set shift_ff [expr {$leaf_ff - $now_ff}]
+    if {$shift_ss > -5.0} continue
+    # Earlier launch: less setup into the register and less hold out of it
+    if {$d_setup + $shift_ss < $setup_guard || $q_hold + $shift_ff < $hold_guard} continue
+    if {[dict exists $ports [$flop getName]]} {
+      if {min($leaf_ss - $mean_ss, $leaf_ff - $mean_ff) < -$skew_goal} continue
+    }
+    # The smallest move that covers the need, else the largest allowed
+    if {$best eq "" || ($best_shift > -$need && $shift_ss < $best_shift) ||
+        ($shift_ss <= -$need && $shift_ss > $best_shift)} {
+      set best $leaf
+      set best_shift $shift_ss
+    }
+  }
+  if {$best ne ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    lassign [dict get $leaves [$best getName]] leaf_key count box added
+    dict set leaves [$best getName] [list $leaf_key [expr {$count + 1}] $box [expr {$added + 1}]]
+    incr skew_moves
+    trim_note [format "setup %.1f ps at %s: launching register %s takes %s, %.1f ps earlier at SS" $slack \
+      $end_name [$flop getName] [$best getName] $best_shift]
+  }
+}
+trim_note "$skew_moves launching registers moved to earlier leaves for setup"
+
+# Sizes for the slew repair below
+set db [ord::get_db]
+
+# 2. SHIFT HOLD
+set shift_list [require_file $top_build/reports/trim_shift_hold.txt]
+set channel [open $shift_list]
+set delayed 0
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string match #* $line]} continue
+  if {[llength $line] != 5} {
+    utl::error FLW 574 "unparsed line in $shift_list: $line"
+  }
+  lassign $line end slack start launch capture
+  if {$slack >= $shift_margin} continue
+  set pin [get_pins -quiet $end]
+  if {![llength $pin] || [get_property $pin is_port]} {
+    trim_note "shift hold $end: not a cell pin, left"
+    continue
+  }
+  set setup [pin_slack $pin max]
+  if {$setup < $shift_setup_need} {
+    trim_note [format "shift hold %s (%.1f ps): functional setup slack %.1f ps, no delay cell" $end $slack $setup]
+    continue
+  }
+  set cell [expr {$slack < -8.0 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pin -buffer_name trim_shift_$delayed \
+    -net_name trim_shift_net_$delayed
+  incr delayed
+  trim_note [format "shift hold %s (%.1f ps, from %s): %s, functional setup slack %.1f ps before" $end $slack $start $cell $setup]
+}
+close $channel
+
+# 3. HOLD, SLEW AND SETUP
+# TRIM_DRY stops here, with the decisions above in the log and nothing written
+if {[info exists ::env(TRIM_DRY)]} {
+  close $trim_log
+  exit
+}
+set_dont_use $dont_use_cells
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 1
+set_dont_use $hold_cells
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set repeaters 0
+foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set net [get_nets -of_objects $pin]
+  set driver ""
+  foreach other [get_pins -of_objects $net] {
+    if {[get_property $other direction] eq "output"} {
+      set driver [get_cells -of_objects $other]
+    }
+  }
+  if {$driver eq ""} continue
+  # A buffer halfway between the driver and the pin takes the far half of the wire; one size up
+  # of the driver alone left 395 ps of 411 (trim trial on top run 31)
+  set load [sta::sta_to_db_pin $pin]
+  set source [sta::sta_to_db_pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
+  lassign [$load getAvgXY] - load_x load_y
+  lassign [$source getAvgXY] - source_x source_y
+  set x [expr {($load_x + $source_x) / 2000.0}]
+  set y [expr {($load_y + $source_y) / 2000.0}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pin -location [list $x $y] \
+    -buffer_name trim_slew_$repeaters -net_name trim_slew_net_$repeaters
+  incr repeaters
+  trim_note [format "slew at %s: a BUFx4 at (%.1f, %.1f) um, halfway from %s" $pin_name $x $y [get_full_name $driver]]
+}
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
+if {[catch {repair_timing -setup -setup_margin 10 -skip_buffering} message]} {
+  utl::warn FLW 578 "setup repair stopped: $message"
+}
+# The setup repair sizes and swaps cells on paths whose hold it does not guard: on top run 33 it
+# left an SRAM data input (wd_in[3] of way 0) at -19.0 ps of hold at FF, so hold is repaired again
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 1
+set_dont_use $hold_cells
+lassign [port_spread] worst worst_name outside
+trim_note [format "port registers after the repair: worst %.1f ps from the mean at %s, %d outside 50 ps" $worst $worst_name $outside]
+close $trim_log
+
+# ROUTING
+eco_legalize
+set violations [eco_route trim]
+check_antennas -report_file $top_build/reports/trim_antenna.rpt
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+check_supplies
+
+# OUTPUTS
+# The database and DEF are written before any extraction, which would drop the router's patches
+write_db $top_build/9_1_trim.odb
+write_def $top_build/9_1_trim.def
+write_verilog $top_build/9_1_trim.v
+if {$violations > 0} {
+  utl::error FLW 593 "$violations violations after the trim ECO's detailed routing, see reports/trim_drc.rpt"
+}
+if {![[ord::get_db_block] designIsRouted 0]} {
+  utl::error FLW 594 "unrouted nets are left"
+}
