@@ -92,6 +92,11 @@ top       31    0e10a58         clock tree   -20.3     -174.8    -6.4      \-   
 top       31    0e10a58         global route -27.3     -83.8     +10.0     0          \-    \-       rop_top_run31
 top       31    0e10a58         detail route -52.0     -3,691.5  -14.6     \-         0     \-       rop_top_run31
 top       31    0e10a58         ECO, final   -12.9     -25.4     -1.2      \-         0     \-       rop_top_run31
+top       32    0e10a58         trim trials  -14.2     -83.9     -1.1      \-         0     \-       rop_top_run32
+top       33    b84967f         clock tree   -26.2     -66.0     +9.7      \-         \-    \-       rop_top_run33
+top       33    b84967f         global route -16.3     -20.6     +10.0     0          \-    \-       rop_top_run33
+top       33    b84967f         detail route -56.1     -5,091.4  -10.5     \-         0     \-       rop_top_run33
+top       33    b84967f         trim, final  -15.7     -45.3     +4.0      \-         0     \-       rop_top_run33
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no

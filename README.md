@@ -9,9 +9,9 @@ at 1.0 GHz (SS, 0.63 V, 100 C) as four identical color slices (`rop_slice`,
 hardened once, placed four times) under a top (`rop_top`), with 35 SRAMs, and
 is signed off in functional mode and in staggered scan shift.
 
-![rop_top, final layout](runs/rop_top_run31.png)
+![rop_top, final layout](runs/rop_top_run33.png)
 
-The picture is the top's final layout of top run 31: the four slices in one
+The picture is the top's final layout of top run 33: the four slices in one
 row along the north edge, the top's logic in the band below them, and the
 metadata cache's three SRAMs at the bottom of the spine.
 
@@ -21,16 +21,21 @@ The slice is **signed off**: slice run 22, with its final stage run again at
 de520d7, gives `SIGNOFF PASS rop_slice` in a whole sign-off run at 6b82dfc
 (`build/signoff_slice22d`, `runs/rop_top_run31.rst`).
 
-The top is **not signed off**. Top run 31 (0e10a58) is built from its
-global placement on slice run 22's final views and routed through its ECO and
-final stage to GDS (`runs/rop_top_run31.rst`). Its sign-off was run in two
-parts, timing (`--only timing`) and layout (`--only layout,decks`), not as one
-whole run. The layout part passes every check, DRC included. In timing, setup
-in func at SS (-12.9 ps), hold in func at FF (-0.3 ps) and in shift (-17.4 ps
-at SS), the port registers' skew (134.3 ps at SS), clock slew at TT (71.2 ps)
-and data slew at one pin (411.5 ps) fail. Each miss is a row of
-`signoff/pending` with its figure, run and cause. Hold and IR figures by level,
-mode and corner are in the hold and IR results (`doc/results.rst`).
+The top is **not signed off**. Top run 33 (b84967f) is rebuilt from its clock
+tree on run 31's placement, with the port registers balanced against the mean
+of all registers and the new trim ECO after the first ECO
+(`runs/rop_top_run33.rst`; the trim's trials are `runs/rop_top_run32.rst`).
+Its sign-off ran in two parts on the trim done at 4 threads
+(`build/signoff_top33b_timing`, `build/signoff_top33b_layout`), not as one
+whole run. Hold now passes in both modes at every corner (worst +1.8 ps), data
+slew passes and the layout part passes, DRC included. Setup in func at SS
+(-15.7 ps, 6 endpoints, the tag SRAM into an MSHR gate enable), port-register
+skew (64.7 ps at SS, 51.6 ps at TT, against 50 ps) and clock slew at TT
+(74.2 ps) fail; each is a row of `signoff/pending` with its cause. The layout
+part's power figure (30.20 mW) left out the slices, whose sign-off run was not
+in that build folder. The rest of the targets table and `doc/results.rst`
+still give run 31's figures where run 33 was not judged (flat timing, scan
+simulation, IR in both modes, cell counts).
 
 ## Targets and results
 
@@ -52,24 +57,18 @@ mode and corner are in the hold and IR results (`doc/results.rst`).
 
 ## Open
 
-- Top port registers: their clock arrivals spread 134.3 ps at SS. The tree
-  stage balances them on placement estimates, which read -25.1 to +17.7 ps;
-  once routed, the ungated register tree behind its seven delay buffers comes
-  out later at SS than the gated input stage, and `l2w_valid_q`, which also
-  drives internal logic, was not counted as a port register there.
-- Top hold in shift: APB registers into core registers, which only shift
-  times on one clock, are repaired only at the tree stage. An ECO round with
-  the shift constraints on run 31's routed database was tried twice and not
-  landed: in the flow's shift view the registers behind the copies of the
-  phase 0 gate keep `clk`, the repair chained delay cells on paths that
-  sign-off does not see failing, and final setup fell to -1,066.0 ps
-  (`runs/rop_top_run31.rst`).
+- Top port registers (run 33): the combiner's output registers come 49 to
+  67 ps after the mean of all registers at SS; their setup from the entries
+  needs the late clock and their hold to the ports leaves no room to move
+  them earlier, so the fix lies in the combiner's output path.
 - Top setup in func: the slice FIFO's count into an entry gate's enable; the
   owner and lock registers already take an earlier clock.
 - Top ECO: the setup repair stops with RSZ-0074 on nets whose global route
   does not reach all pins, and the stage has no slew repair.
 - `make signoff` has not run end to end from a clean checkout, there is no
-  whole top sign-off run of run 31, and there is no release tag.
+  whole top sign-off run of run 33 (nor of run 31), and there is no release
+  tag. Flat timing, scan simulation, IR in both modes and the hand-off views
+  were not rerun on run 33.
 
 ## Test command
 
