@@ -49,3 +49,7 @@ of its lane, slice_function 646 s with the slice's own bench, scan_selftest
 
 At 47d6c8a (documents only since fa80f1a), on a clean clone with an empty
 HOME and nothing beside it: 17 of 17 steps in 749 s.
+
+At 728e5da, on a clean clone with an empty HOME and nothing beside it: 17 of
+17 steps, top_function 695 s wall time of its lane, slice_function 394 s,
+scan_selftest 113 s.

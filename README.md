@@ -41,19 +41,19 @@ simulation, IR in both modes, cell counts).
 
 | Target | Specification | Measured | Commit and run |
 |---|---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +15.0 ps (whole sign-off); top -12.9 ps in func at SS (7 endpoints, a slice FIFO's count into an entry gate's enable), shift passes (+52.4 ps at SS) | de520d7: slice run 22; 0e10a58: top run 31 |
-| Hold | met at SS, TT and FF in both modes | slice +0.9 ps at FF (whole sign-off); top +8.0/+5.0/-0.3 ps in func and -17.4/-9.4/-3.4 ps in shift at SS/TT/FF | de520d7: slice run 22; 0e10a58: top run 31 |
-| Hold buffers | under 8% of cell area | slice 5.45%; top 4.05% of its own cells (`make check-cells`) | de520d7: slice run 22; 0e10a58: top run 31 |
-| Clock slew | 60 ps at TT | slice 50.1 ps; top 71.2 ps (21 of 8,129 pins; 120.4 ps on run 30); port registers 134.3 ps from their mean at SS, 98.9 ps at TT, 77.7 ps at FF against 50 ps | de520d7: slice run 22; 0e10a58: top run 31 |
-| Data slew | the kit's 320 ps | slice 298.6 ps at SS; top one pin at 411.5 ps at SS (15 pins and 1,773 ps on run 30); capacitance passes | de520d7: slice run 22; 0e10a58: top run 31 |
+| Setup | met at SS, 5% OCV, 30 ps | slice +15.0 ps (whole sign-off); top -15.7 ps in func at SS (6 endpoints, the tag SRAM into an MSHR gate enable; -12.9 ps on run 31), shift passes | de520d7: slice run 22; b84967f: top run 33 (`build/signoff_top33b_timing`) |
+| Hold | met at SS, TT and FF in both modes | slice +0.9 ps at FF (whole sign-off); top passes in func and shift at SS, TT and FF, worst +1.8 ps (run 31: -17.4 ps in shift at SS); by corner only for run 31 in `doc/results.rst` | de520d7: slice run 22; b84967f: top run 33 (`build/signoff_top33b_timing`) |
+| Hold buffers | under 8% of cell area | slice 5.45%; top 4.05% of its own cells (`make check-cells`; run 33 reads 4.29% in the flow report, not by that check) | de520d7: slice run 22; 0e10a58: top run 31 |
+| Clock slew | 60 ps at TT | slice 50.1 ps; top 74.2 ps (26 of 8,129 pins; 71.2 ps on run 31); port registers 64.7 ps from the mean of all registers at SS (126 of 675), 51.6 ps at TT (1), FF passes, against 50 ps (134.3 ps at SS on run 31) | de520d7: slice run 22; b84967f: top run 33 (`build/signoff_top33b_timing`) |
+| Data slew | the kit's 320 ps | slice 298.6 ps at SS; top passes (one pin at 411.5 ps on run 31); capacitance passes | de520d7: slice run 22; b84967f: top run 33 (`build/signoff_top33b_timing`) |
 | `scan_en` delay | the tester's 2 ns stop around a change | 1,078.1 ps at SS to the last of 49,270 SE pins against the tree's 1.5 ns budget (`make flat-timing`) | de520d7: slice run 22; 0e10a58: top run 31 |
-| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | slice 0.233% VDD, 0.244% VSS in sign-off; top 1.175% VDD, 1.178% VSS in sign-off at the workload's own power; at 1.25 times the functional workload (the higher) gives 0.248% at the slice, 1.468% at the top and 1.468% for both levels added (`make ir-shift` passes, `doc/results.rst`) | de520d7: slice run 22; 0e10a58: top run 31 |
-| DRC | the kit's deck, no marker | slice and top pass in sign-off (top: 354 of 1,770 windows); the 1,879 M4.W.3 markers of run 30 are gone with the bank via pads | de520d7: slice run 22; 0e10a58: top run 31 |
+| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | slice 0.233% VDD, 0.244% VSS in sign-off; top 1.175% VDD, 1.178% VSS in sign-off at the workload's own power on run 31 (1.177% on run 33, `build/signoff_top33b_layout`, whose power figure left out the slices); at 1.25 times the functional workload (the higher) gives 0.248% at the slice, 1.468% at the top and 1.468% for both levels added (`make ir-shift` passes, `doc/results.rst`) | de520d7: slice run 22; 0e10a58: top run 31 |
+| DRC | the kit's deck, no marker | slice and top pass in sign-off (top run 33, `build/signoff_top33b_layout`; run 31 passed on 354 of 1,770 windows) | de520d7: slice run 22; b84967f: top run 33 |
 | Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 40,721, top 23,014 of its own after synthesis, 185,898 in all against the 121,000 first planned (plan, Levels) | 28a27cb, `signoff --only size` passes at both levels |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle (1.02 of the target), also in the gate-level workload run | bench `test=workload,seed=1` |
 | Scan | 16 chains a slice, 8 at the top, within 2% | slice 16 of 634 to 635 flops; `make sim-scan` passes at both levels (the top with all four slices, 72 chains of 634 to 1,015 flops) | de520d7: slice run 22; 0e10a58: top run 31 |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels; slice 29 of 30, and 20 of 20 in control with one proved equivalent: the slice's own bench now catches mutant 96, and the survivor, mutant 4 (a clock gate on the falling edge), changes no output in zero-delay simulation; by the top's bench alone, which binds at a release, 96.7% and 95.0% | 6b82dfc: `build/signoff_slice22d` |
-| CI | about 20 minutes | 17 of 17 steps in 912 s on a clean clone with an empty HOME, beside a top ECO run | fa80f1a, `runs/ci.rst` |
+| CI | about 20 minutes | 17 of 17 steps in about 700 s on a clean clone with an empty HOME (top_function 695 s) | 728e5da, `runs/ci.rst` |
 
 ## Open
 
@@ -61,8 +61,9 @@ simulation, IR in both modes, cell counts).
   67 ps after the mean of all registers at SS; their setup from the entries
   needs the late clock and their hold to the ports leaves no room to move
   them earlier, so the fix lies in the combiner's output path.
-- Top setup in func: the slice FIFO's count into an entry gate's enable; the
-  owner and lock registers already take an earlier clock.
+- Top setup in func (run 33): the tag SRAM's read data into an MSHR entry
+  gate's enable, whose clock pin is early in the tree (on run 31 the slice
+  FIFO's count into an entry gate's enable).
 - Top ECO: the setup repair stops with RSZ-0074 on nets whose global route
   does not reach all pins, and the stage has no slew repair.
 - `make signoff` has not run end to end from a clean checkout, there is no
