@@ -26,8 +26,8 @@ clock tree and repair           -26.2     -66.0     +9.7     3.04%      81.9
 global route after repair       -16.3     -20.6     +10.0    4.20%      98.0
 detailed route (extracted)      -56.1     -5,091.4  -10.5    4.20%      83.3
 first ECO (extracted)           -53.4     -5,040.2  +1.5     4.20%      83.3
-trim at 10 threads, final      -15.2     -47.2     -19.0    4.29%      83.8
-trim at 4 threads, final       -15.7     -45.3     +4.0     \-         \-
+trim at 10 threads, final       -15.2     -47.2     -19.0    4.29%      83.8
+trim at 4 threads, final        -15.7     -45.3     +4.0     \-         \-
 =============================== ========= ========= ======== ========== ============
 
 Stage times (``logs/*.time``): tree 197 s, its repair 295 s, shift pass 97 s,
