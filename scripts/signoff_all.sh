@@ -1,13 +1,13 @@
 #!/bin/bash
 # Builds both levels in dependency order and judges them: the slice to its final layout and views,
-# the top from its floorplan to GDS, the hand-off views, sign-off at both levels, then the
+# the top from its floorplan to GDS, the hand-off views, then sign-off at both levels beside the
 # project's own checks.
 # Every step runs even where an earlier check failed, but a level whose build failed is not judged.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-jobs=${SIGNOFF_JOBS:-12}
+jobs=${SIGNOFF_JOBS:-8}
 build=${BUILD:-build}
 log_dir=$build/signoff_all
 mkdir -p "$log_dir"
@@ -43,30 +43,51 @@ if [ $top_built = 1 ]; then
   step pin_order make pin-order
 fi
 
-# SIGN-OFF
-# Only SIGNOFF PASS passes the step; OPEN exits 0 but is not signed off
+# SIGN-OFF AND OWN CHECKS
+# Two lanes side by side once both levels are built: sign-off of the slice, then of the top (each
+# with SIGNOFF_JOBS workers), and the project's own checks one after another, which read the same
+# final databases and none of sign-off's output. Each lane writes its steps' lines into a summary
+# of its own, gathered below.
+# Only SIGNOFF PASS passes a sign-off step; OPEN exits 0 but is not signed off
 judge() {
   signoff run "signoff/$1.toml" -j "$jobs" --out "$build/signoff/$1" | tee "$log_dir/$1.verdict"
   grep -q "^SIGNOFF PASS" "$log_dir/$1.verdict"
 }
-if [ $slice_built = 1 ]; then
-  step signoff_rop_slice judge rop_slice
-fi
-if [ $top_built = 1 ]; then
-  step signoff_rop_top judge rop_top
-fi
-
-# OWN CHECKS
-if [ $top_built = 1 ]; then
-  step check_floorplan make check-floorplan ROP_SLICE_ODB="$build/rop_slice/8_final.odb" \
-    ROP_TOP_ODB="$build/rop_top/9_final.odb"
-  step check_cells make check-cells
-  step sim_reset4 make sim-reset4
-  step sim_scan make sim-scan
-  step flat_timing make flat-timing
-  step sim_workload make sim-workload
-  step ir_shift make ir-shift
-fi
+signoff_lane() {
+  summary=$log_dir/summary_signoff.txt
+  : > "$summary"
+  failed=0
+  if [ $slice_built = 1 ]; then
+    step signoff_rop_slice judge rop_slice
+  fi
+  if [ $top_built = 1 ]; then
+    step signoff_rop_top judge rop_top
+  fi
+  return $failed
+}
+checks_lane() {
+  summary=$log_dir/summary_checks.txt
+  : > "$summary"
+  failed=0
+  if [ $top_built = 1 ]; then
+    step check_floorplan make check-floorplan ROP_SLICE_ODB="$build/rop_slice/8_final.odb" \
+      ROP_TOP_ODB="$build/rop_top/9_final.odb"
+    step check_cells make check-cells
+    step sim_reset4 make sim-reset4
+    step sim_scan make sim-scan
+    step flat_timing make flat-timing
+    step sim_workload make sim-workload
+    step ir_shift make ir-shift
+  fi
+  return $failed
+}
+signoff_lane > "$log_dir/lane_signoff.txt" 2>&1 &
+signoff_pid=$!
+checks_lane > "$log_dir/lane_checks.txt" 2>&1 &
+checks_pid=$!
+wait $signoff_pid || failed=$((failed + $?))
+wait $checks_pid || failed=$((failed + $?))
+cat "$log_dir/summary_signoff.txt" "$log_dir/summary_checks.txt" >> "$summary"
 
 echo "=== summary"
 cat "$summary"

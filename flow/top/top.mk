@@ -17,7 +17,7 @@ TOP_VIEWS = $(SLICE_VIEWS)/rop_slice.lef $(addprefix $(SLICE_VIEWS)/rop_slice_,S
 TOP_ENV = DESIGN=rop_top BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" SLICE_VIEWS=$(SLICE_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views \
-  test-top-checks cts-top groute-top route-top eco-top trim-top final-top gds-top
+  test-top-checks cts-top groute-top route-top eco-top trim-top touch-top final-top gds-top
 
 top: gds-top $(TOP)/reports/final.png ir-floorplan
 synth-top: $(TOP)/1_synth.v
@@ -31,6 +31,7 @@ groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
 eco-top: $(TOP)/9_eco.odb
 trim-top: $(TOP)/9_1_trim.odb
+touch-top: $(TOP)/9_2_touch.odb
 final-top: $(TOP)/9_final.odb
 gds-top: $(TOP)/9_final.gds
 slice-views:
@@ -148,8 +149,19 @@ $(TOP)/9_1_trim.odb: $(TOP)/9_1_trim.key
 	@grep -h "port registers after the repair" $(TOP)/logs/9_1_trim.log
 $(TOP)/9_1_trim.spef: $(TOP)/9_1_trim.odb flow/top/extract.tcl
 	$(call run_stage,9_1_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_1_trim $(OPENROAD) flow/top/extract.tcl)
-$(TOP)/9_final.key: $(TOP)/9_1_trim.odb $(TOP)/9_1_trim.spef FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_1_trim.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
+
+# Touch-up ECO on the trim's extracted parasitics: hold, setup by sizing, hold again, with no
+# clock edit and only the touched nets routed again
+$(TOP)/9_2_touch.key: $(TOP)/9_1_trim.odb $(TOP)/9_1_trim.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_1_trim.key flow/top/touch.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
+$(TOP)/9_2_touch.odb: $(TOP)/9_2_touch.key
+	$(call run_stage,9_2_touch,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/touch.tcl)
+	@head -2 $(TOP)/reports/touch_repaired.rpt
+$(TOP)/9_2_touch.spef: $(TOP)/9_2_touch.odb flow/top/extract.tcl
+	$(call run_stage,9_2_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_2_touch $(OPENROAD) flow/top/extract.tcl)
+$(TOP)/9_final.key: $(TOP)/9_2_touch.odb $(TOP)/9_2_touch.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_2_touch.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  -- "$(OPENROAD_VERSION)"
 $(TOP)/9_final.odb: $(TOP)/9_final.key
 	$(call run_stage,9_final,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/final.tcl)

@@ -10,8 +10,11 @@ source [file dirname [info script]]/eco_route.tcl
 #     the combiner's output registers came 34 to 65 ps late at SS on top run 31. A clock gate whose
 #     registers are nearly all port registers takes its clock from further up its own branch, and a
 #     register still outside takes a leaf of the same gating around it. Each move keeps the setup
-#     and hold slack of the paths into and out of the moved registers. A register that launches a
-#     setup miss may take an earlier leaf the same way.
+#     and hold slack of the paths into and out of the moved registers. A register or SRAM that
+#     launches a setup miss may take an earlier leaf the same way, or the net above its own leaf.
+#     A clock net whose registers are over the clock slew goal is split in two, each half on its
+#     own copy of the net's buffer. A clock gate whose enable misses setup takes a buffer at its
+#     clock pin where the registers below it allow.
 #  2. shift hold: each endpoint in the shift session's list (trim_shift.tcl) gets a delay cell at
 #     its pin where its functional setup slack allows.
 #  3. hold at FF and setup at SS by the resizer, with margins; a data slew miss by a buffer halfway
@@ -56,6 +59,19 @@ proc trim_note {text} {
 # CLOCK TREE HELPERS
 proc is_flop_master {name} {
   return [regexp {DFF|SDF} $name]
+}
+# A setup miss may be launched by a register or an SRAM
+proc is_launch_master {name} {
+  return [expr {[is_flop_master $name] || [string match fakeram* $name]}]
+}
+proc launch_clock_iterm {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 proc clock_input_iterm {inst} {
   set master [[$inst getMaster] getName]
@@ -159,7 +175,7 @@ proc flop_slacks {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set mterm [[$iterm getMTerm] getName]
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || $mterm eq "CLK"} continue
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial] || [string equal -nocase $mterm clk]} continue
       set pin [sta_pin $iterm]
       if {[$iterm isOutputSignal]} {
         set q_setup [expr {min($q_setup, [pin_slack $pin max])}]
@@ -265,13 +281,23 @@ foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count
   set start [get_property $path_end startpoint]
   if {[get_property $start is_port]} continue
   set start_cell [get_cells -of_objects $start]
-  if {![is_flop_master [get_property $start_cell ref_name]]} continue
+  if {![is_launch_master [get_property $start_cell ref_name]]} continue
   set flop [$block findInst [string map {[ \\[ ] \\]} [get_full_name $start_cell]]]
   if {$flop eq "NULL"} {
     set flop [$block findInst [get_full_name $start_cell]]
   }
   if {$flop eq "NULL"} continue
   lappend setup_misses [$flop getName] [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]
+}
+
+# The clock gates whose enable misses setup at SS, for 1f, gathered before any edit as well
+set gate_misses {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set slack [pin_slack [sta_pin [$gate findITerm ENA]] max]
+  if {$slack < 0} {
+    lappend gate_misses [$gate getName] $slack
+  }
 }
 
 # 1a. Clock gates of port registers take their clock from further up their branch
@@ -430,9 +456,11 @@ foreach line $::outside_list {
   trim_note "  outside: [lindex $line 0] [lindex $line 1]"
 }
 
-# 1d. Setup misses at SS whose launching register can take an earlier leaf of its gating around it:
-# the count of the combiner's slice FIFO into an entry gate's enable (-12.9 ps on top run 31), whose
-# gate takes its clock about 450 ps ahead of the count register
+# 1d. Setup misses at SS whose launching register or SRAM can take an earlier clock of its gating:
+# another leaf around it, or the net above its own leaf, which its leaf buffer's input stands for.
+# On top run 33 the tag SRAM, clocked 953 ps into its branch at SS, launched the five worst misses
+# (-15.7 ps into g_mshr[2]'s entry gate), and the combiner's slice FIFO count launched the sixth
+# (-11.8 ps into an entry gate); their gates take their clock about 340 ps ahead of them
 # (the misses are gathered before any edit, since the timer crashed in find_timing_paths after
 # the clock pins had moved)
 set skew_moves 0
@@ -440,19 +468,25 @@ if {![llength $port_names]} {
   set setup_misses {}
 }
 set skew_moved {}
+set parent_added {}
 foreach {flop_name slack end_name} $setup_misses {
   if {[dict exists $skew_moved $flop_name]} continue
   dict set skew_moved $flop_name 1
   set flop [$block findInst $flop_name]
-  set clock_iterm [$flop findITerm CLK]
+  set clock_iterm [launch_clock_iterm $flop]
+  if {$clock_iterm eq "NULL"} {
+    trim_note [format "setup %.1f ps at %s: launching %s has no clock pin found, left" $slack $end_name $flop_name]
+    continue
+  }
   set own [$clock_iterm getNet]
   set key [net_key $own]
-  lassign [$flop getLocation] x y
+  lassign [$clock_iterm getAvgXY] - x y
   lassign [mids [sta_pin $clock_iterm]] now_ss now_ff
-  lassign [flop_slacks [list $flop]] d_setup d_hold q_setup q_hold
+  set slacks [flop_slacks [list $flop]]
+  lassign $slacks d_setup d_hold q_setup q_hold
   set need [expr {$setup_guard - $slack}]
-  set best ""
-  set best_shift 0.0
+  # Candidates: name, net, estimated arrival at SS and FF
+  set candidates {}
   foreach leaf_name [dict keys $leaves] {
     lassign [dict get $leaves $leaf_name] leaf_key count box added
     if {$leaf_name eq [$own getName] || $leaf_key ne $key || $count >= 12 || $added >= 2} continue
@@ -471,33 +505,211 @@ foreach {flop_name slack end_name} $setup_misses {
       }
     }
     if {$nearest eq ""} continue
-    lassign [mids [sta_pin $nearest]] leaf_ss leaf_ff
+    lappend candidates [list leaf $leaf {*}[mids [sta_pin $nearest]]]
+  }
+  # The net above its own leaf, tapped beside the leaf buffer: a stub of at most 40 um
+  set leaf_driver [net_driver $own]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set input [$leaf_driver findITerm A]
+    set parent [$input getNet]
+    lassign [$input getAvgXY] - px py
+    set stub [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+    if {$parent ne "NULL" && $stub <= 40.0 && (![dict exists $parent_added [$parent getName]] ||
+        [dict get $parent_added [$parent getName]] < 2)} {
+      lappend candidates [list parent $parent {*}[mids [sta_pin $input]]]
+    }
+  }
+  set best ""
+  set best_shift 0.0
+  set refused {}
+  foreach candidate $candidates {
+    lassign $candidate kind net leaf_ss leaf_ff
     set shift_ss [expr {$leaf_ss - $now_ss}]
     set shift_ff [expr {$leaf_ff - $now_ff}]
-    if {$shift_ss > -5.0} continue
+    if {$shift_ss > -5.0} {
+      lappend refused [format "%s %s %.1f ps: too small" $kind [$net getName] $shift_ss]
+      continue
+    }
     # Earlier launch: less setup into the register and less hold out of it
-    if {$d_setup + $shift_ss < $setup_guard || $q_hold + $shift_ff < $hold_guard} continue
+    if {$d_setup + $shift_ss < $setup_guard || $q_hold + $shift_ff < $hold_guard} {
+      lappend refused [format "%s %s %.1f ps: slack" $kind [$net getName] $shift_ss]
+      continue
+    }
     if {[dict exists $ports [$flop getName]]} {
-      if {min($leaf_ss - $mean_ss, $leaf_ff - $mean_ff) < -$skew_goal} continue
+      if {min($leaf_ss - $mean_ss, $leaf_ff - $mean_ff) < -$skew_goal} {
+        lappend refused [format "%s %s %.1f ps: port budget" $kind [$net getName] $shift_ss]
+        continue
+      }
     }
     # The smallest move that covers the need, else the largest allowed
     if {$best eq "" || ($best_shift > -$need && $shift_ss < $best_shift) ||
         ($shift_ss <= -$need && $shift_ss > $best_shift)} {
-      set best $leaf
+      set best $candidate
       set best_shift $shift_ss
     }
   }
   if {$best ne ""} {
+    lassign $best kind net
     $clock_iterm disconnect
-    $clock_iterm connect $best
-    lassign [dict get $leaves [$best getName]] leaf_key count box added
-    dict set leaves [$best getName] [list $leaf_key [expr {$count + 1}] $box [expr {$added + 1}]]
+    $clock_iterm connect $net
+    if {$kind eq "leaf"} {
+      lassign [dict get $leaves [$net getName]] leaf_key count box added
+      dict set leaves [$net getName] [list $leaf_key [expr {$count + 1}] $box [expr {$added + 1}]]
+    } else {
+      dict incr parent_added [$net getName]
+    }
     incr skew_moves
-    trim_note [format "setup %.1f ps at %s: launching register %s takes %s, %.1f ps earlier at SS" $slack \
-      $end_name [$flop getName] [$best getName] $best_shift]
+    trim_note [format "setup %.1f ps at %s: launching %s takes %s %s, %.1f ps earlier at SS estimated" $slack \
+      $end_name [$flop getName] $kind [$net getName] $best_shift]
+  } else {
+    trim_note [format "setup %.1f ps at %s: launching %s keeps its clock (%d candidates; slacks %.1f/%.1f/%.1f/%.1f; %s)" \
+      $slack $end_name [$flop getName] [llength $candidates] {*}$slacks [join $refused "; "]]
   }
 }
-trim_note "$skew_moves launching registers moved to earlier leaves for setup"
+trim_note "$skew_moves launching registers and SRAMs moved to earlier clocks for setup"
+
+# 1e. Clock slew: a clock net whose slowest register clock pin is over the goal at SS has its
+# registers split in two along their longer side. The half further from the net's buffer takes a
+# copy of that buffer, fed from the same net above and placed at the half's centre, and a buffer
+# that drives registers alone moves to the centre of the other half; other loads of the net
+# (buffers of the level below) stay. On top run 33 the 26 register clock
+# pins over the specification's 60 ps at TT were on leaves of 7 to 16 registers strung over 54 to
+# 120 um (steering lanes, the combiner's output registers); sizing a leaf buffer up had left the
+# wire as it was and made the slew worse once routed (run 32). The goal at SS stands for the limit at
+# TT: on run 33's final layout, every register clock pin at 59.9 ps or more at TT read 67.9 ps or more
+# at SS, and the worst (74.2 ps at TT) read 81.1 ps.
+set split_goal 66.0
+# The centre of a group of {iterm x y}
+proc centre {group} {
+  set cx 0.0
+  set cy 0.0
+  foreach point $group {
+    set cx [expr {$cx + [lindex $point 1]}]
+    set cy [expr {$cy + [lindex $point 2]}]
+  }
+  return [list [expr {round($cx / [llength $group])}] [expr {round($cy / [llength $group])}]]
+}
+set splits 0
+set register_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_flop_master [[[$iterm getInst] getMaster] getName]] &&
+        [[$iterm getMTerm] getName] eq "CLK"} {
+      incr flops
+    }
+  }
+  if {$flops >= 4} {
+    lappend register_nets [$net getName]
+  }
+}
+foreach leaf_name $register_nets {
+  set leaf [$block findNet $leaf_name]
+  set worst 0.0
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] || ![is_flop_master [[[$iterm getInst] getMaster] getName]] ||
+        [[$iterm getMTerm] getName] ne "CLK"} continue
+    lappend sinks $iterm
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $split_goal || [llength $sinks] < 4} continue
+  set driver [net_driver $leaf]
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  # Order the registers along the leaf's longer side
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - sx sy
+    lappend points [list $iterm $sx $sy]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lrange $points 0 [expr {$half - 1}]]
+  set second [lrange $points $half end]
+  lassign [$driver getLocation] dx dy
+  lassign [centre $first] fx fy
+  lassign [centre $second] sx sy
+  if {abs($fx - $dx) + abs($fy - $dy) > abs($sx - $dx) + abs($sy - $dy)} {
+    set far $first
+    lassign [list $fx $fy] cx cy
+    lassign [list $sx $sy] nx ny
+  } else {
+    set far $second
+    lassign [list $sx $sy] cx cy
+    lassign [list $fx $fy] nx ny
+  }
+  # A buffer that drives registers alone moves to the centre of the half it keeps: split on
+  # top run 34's first trial, a leaf whose buffer stood 75 um from its four remaining registers
+  # still read 76.1 ps at TT
+  set moved ""
+  if {[llength $sinks] == [llength [$leaf getITerms]] - 1} {
+    $driver setLocation $nx $ny
+    set moved [format ", %s moved to (%.1f, %.1f) um" [$driver getName] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}]]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] trim_clock_split_$splits]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block trim_clock_split_net_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach point $far {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr splits
+  trim_note [format "clock slew %.1f ps at SS on %s (%d registers): %d of them take %s at (%.1f, %.1f) um%s" $worst \
+    $leaf_name [llength $sinks] [llength $far] [$copy getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] $moved]
+}
+trim_note "$splits register leaves split for clock slew"
+
+# 1f. A clock gate whose enable misses setup at SS takes a buffer at its clock pin, where the
+# registers below it keep their guards with their clock that much later and the enable keeps its
+# hold (the hold into those registers may fall to zero, since the hold repair follows). On top
+# run 33 the tag SRAM's read decided the entry gates of g_mshr[0] and g_mshr[2] and the
+# response gates of g_response[0] and g_response[1] (-15.7 to -1.7 ps): the SRAM's own inputs
+# (28.1 ps of setup) leave no room to launch it earlier, and the gates take their clock about 340 ps
+# ahead of it. The shift is estimated as a BUFx4's delay into one pin, 20 ps at SS and 10 ps at FF.
+set gate_delays 0
+set delay_ss 20.0
+set delay_ff 10.0
+foreach {gate_name slack} $gate_misses {
+  set gate [$block findInst $gate_name]
+  set clock_iterm [$gate findITerm CLK]
+  set below [flops_below [[$gate findITerm GCLK] getNet]]
+  if {![llength $below]} continue
+  set slacks [flop_slacks $below]
+  set enable_hold [pin_slack [sta_pin [$gate findITerm ENA]] min]
+  # A later clock below the gate gives its registers more setup into them and more hold out of
+  # them; it takes setup from the paths out of them, and hold from the paths into them, which the
+  # hold repair below mends: those may not fall under zero here
+  lassign $slacks d_setup d_hold q_setup q_hold
+  if {$q_setup - $delay_ss < $setup_guard || $d_hold - $delay_ff < 0.0 || $enable_hold - $delay_ff < $hold_guard} {
+    trim_note [format "setup %.1f ps at %s/ENA: no delay at its clock (%d registers below, slacks %.1f/%.1f/%.1f/%.1f, enable hold %.1f)" \
+      $slack $gate_name [llength $below] {*}$slacks $enable_hold]
+    continue
+  }
+  set pin [sta_pin $clock_iterm]
+  lassign [mids $pin] before_ss before_ff
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name trim_gate_delay_$gate_delays -net_name trim_gate_delay_net_$gate_delays
+  lassign [mids $pin] after_ss after_ff
+  incr gate_delays
+  trim_note [format "setup %.1f ps at %s/ENA: a BUFx4 at its clock, %.1f ps later at SS and %.1f ps at FF estimated (%d registers below)" \
+    $slack $gate_name [expr {$after_ss - $before_ss}] [expr {$after_ff - $before_ff}] [llength $below]]
+}
+trim_note "$gate_delays clock gates delayed for setup at their enables"
 
 # Sizes for the slew repair below
 set db [ord::get_db]
