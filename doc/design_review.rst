@@ -452,4 +452,18 @@ fresh review of the plan was needed.
        sign-off's) and the mean of all registers. The combiner's output
        registers stay late: their setup from the entries needs the late
        clock, and their hold to the ports leaves 5 to 20 ps (top run 33).
+       Splitting their clock nets for slew made them later still (245 of
+       675 outside in the flow's reading, top run 34).
      - signoff ``port_skew``
+   * - 13
+     - The trim ECO chooses its clock edits (registers on another net, split
+       clock nets, buffers at clock gates) on parasitics extracted before
+       them, so its own hold and setup repair see the changed clock nets
+       without wire: the trim's extracted layout read -7.7 ps of hold at FF
+       at 426 endpoints where its repair had left none (top run 34).
+     - serious
+     - A touch-up ECO stage (``flow/top/touch.tcl``) after the trim repairs
+       hold, setup by sizing and hold again on the trim's own extracted
+       parasitics, with no clock edit, and the final stage reads it: +4.0 ps
+       of hold and -6.7 ps of setup in the flow (top run 34).
+     - signoff ``slack`` in func and shift

@@ -119,11 +119,12 @@ At the top the slice's views are used as follows:
   slice run 22 it is 304.66 ps at SS, 222.56 ps at TT and 175.57 ps at FF, over
   10,155 flops.
 
-On slice run 22 and top run 31, ``make handoff`` at two threads took 45 s
-for the top's abstract and SPEF and 42 to 48 s a corner for its models (the
-slice's views, unchanged since run 22, were kept). The top's 458 input pins
-are limited to 320 ps in its models. ``make pin-order`` on run 31's final DEF
-passes: 685 south pins in 8 groups in the order of the table above.
+In the release's ``make signoff`` at 4195432 (slice run 22, top run 34),
+``make handoff`` took 171 s and wrote 12 views for the slice and 10 for the
+top, each listed with its sha256 in its folder's ``manifest.txt``. On top run
+31 the top's 458 input pins were limited to 320 ps in its models.
+``make pin-order`` on run 34's final DEF passes: 685 south pins in 8 groups in
+the order of the table above (229 north pins to the slices).
 
 Channel partners
 ----------------

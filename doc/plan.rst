@@ -276,7 +276,12 @@ take another leaf of its gating when it lies inside that leaf's extent (the
 estimate is then within a few ps of the routed arrival; top run 32). The
 combiner's output registers are the hard case: their setup from the entries
 wants them late, and their hold to the ports wants them no earlier (record
-Top run 33).
+Top run 33). Any clock edit in the trim is chosen on parasitics extracted
+before it, so a touch-up ECO follows it on the trim's own extracted
+parasitics (hold, setup by sizing, hold again, no clock edit; record Top run
+34), and the final stage swaps thresholds on the touch-up's layout. The
+stages after detailed routing are thus: first ECO, shift hold list, trim,
+touch-up, final (threshold swap and fill kept), GDS.
 
 Every slice port is registered within a few microns of its pin on both sides
 of the boundary, and flow control across it uses credits, so no combinational

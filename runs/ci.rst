@@ -53,3 +53,8 @@ HOME and nothing beside it: 17 of 17 steps in 749 s.
 At 728e5da, on a clean clone with an empty HOME and nothing beside it: 17 of
 17 steps, top_function 695 s wall time of its lane, slice_function 394 s,
 scan_selftest 113 s.
+
+At 4195432, on a clean clone with an empty HOME, beside ``make signoff``
+(the slice's sign-off and the project's own checks): 17 of 17 steps in
+804 s (15:01:51 to 15:15:15, the log's times; top_function 804 s wall time of
+its lane, slice_function 509 s, scan_selftest 180 s).

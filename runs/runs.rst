@@ -97,6 +97,8 @@ top       33    b84967f         clock tree   -26.2     -66.0     +9.7      \-   
 top       33    b84967f         global route -16.3     -20.6     +10.0     0          \-    \-       rop_top_run33
 top       33    b84967f         detail route -56.1     -5,091.4  -10.5     \-         0     \-       rop_top_run33
 top       33    b84967f         trim, final  -15.7     -45.3     +4.0      \-         0     \-       rop_top_run33
+top       34    4195432         trim         -27.6     -111.0    -7.7      \-         0     \-       rop_top_run34
+top       34    4195432         touch, final -6.7      -6.7      +4.0      \-         0     \-       rop_top_run34
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
