@@ -3,7 +3,7 @@ Release run: make signoff at 4195432
 
 One ``make signoff THREADS=8`` from a clean checkout of 4195432 (a fresh
 clone, its ``build`` a link to the build folder that holds the kept stages),
-started 14:48 and ended about 16:58 (the last step's end; the summary's
+started 14:48 and ended 16:27 (1 hour 39 minutes; the summary's
 times below). The slice's stages and the top's up to its final stage were
 kept by their content keys; the steps that depend on files' dates (the
 extractions, the GDS streams, the final reports and the slice views) ran

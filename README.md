@@ -95,7 +95,7 @@ check-floorplan`, `check-cells`, `sim-reset4`, `sim-scan`, `flat-timing`,
 Each stage is kept and rerun only when its inputs' content changes. From
 nothing, the slice takes about 2 hours to its final stage at 12 threads and
 the top about 1.5 hours from its floorplan to GDS at 8 to 10 threads; with
-the stages kept, the run at 4195432 took about 2 hours (the top's sign-off 4,178 s beside the own checks; `runs/release.rst`).
+the stages kept, the run at 4195432 took 1 hour 39 minutes (the top's sign-off 4,178 s beside the own checks; `runs/release.rst`).
 
 The stages can be run one by one (`make place-slice`, `make grt-slice`, `make
 final-slice`, `make place-top`, `make groute-top`, `make route-top`, `make
