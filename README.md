@@ -36,6 +36,9 @@ change only documents, run records and `signoff/pending`.
     registers stand in a line.
 - Flat timing (`make flat-timing`) fails in shift on its reading of the
   constraints (a pending row); in func it agrees with sign-off.
+- Sign-off's `record` item fails at the top: `runs/signoff.csv` still holds
+  top run 25's figures (cell area, setup, hold, wire length), and no
+  `--record` run was made on run 34.
 
 ## Targets and results
 
@@ -53,7 +56,7 @@ run 34) unless it names another run.
 | `scan_en` delay | the tester's 2 ns stop around a change | 1,049.6 ps at SS to the last of 49,270 SE pins against the tree's 1.5 ns budget (`make flat-timing`) |
 | IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.244%, top 1.178% (232.1 mW); `make ir-shift` at 1.25 times the functional workload (the higher): slice 0.248%, top 1.468%, both levels added 1.468% |
 | DRC | the kit's deck, no marker | both levels pass |
-| Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 40,721, top 23,014 of its own after synthesis (`signoff --only size` passes at both levels) |
+| Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 44,697, top 23,033 of its own, sign-off's synthesized count (`size` passes at both levels); the plan's table gives 40,721 and 23,014 from the flow's synthesis report at 28a27cb; the difference was not traced |
 | Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle, also in the gate-level workload run |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels |
@@ -93,9 +96,12 @@ the hand-off views (`make handoff`) and checks the pin order, then runs
 check-floorplan`, `check-cells`, `sim-reset4`, `sim-scan`, `flat-timing`,
 `sim-workload`, `ir-shift`). Only `SIGNOFF PASS` at both levels passes it.
 Each stage is kept and rerun only when its inputs' content changes. From
-nothing, the slice takes about 2 hours to its final stage at 12 threads and
-the top about 1.5 hours from its floorplan to GDS at 8 to 10 threads; with
-the stages kept, the run at 4195432 took 1 hour 39 minutes (the top's sign-off 4,178 s beside the own checks; `runs/release.rst`).
+nothing, the slice took about 2 hours to its final stage at 12 threads
+(slice run 22), and the top's stages from the clock tree to GDS took about
+95 minutes at 8 threads (the stage logs of runs 33 and 34; synthesis to
+placement come before them). With the stages kept, the run at 4195432 took
+1 hour 39 minutes (the top's sign-off 4,178 s beside the own checks;
+`runs/release.rst`).
 
 The stages can be run one by one (`make place-slice`, `make grt-slice`, `make
 final-slice`, `make place-top`, `make groute-top`, `make route-top`, `make
