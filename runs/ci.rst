@@ -58,3 +58,8 @@ At 4195432, on a clean clone with an empty HOME, beside ``make signoff``
 (the slice's sign-off and the project's own checks): 17 of 17 steps in
 804 s (15:01:51 to 15:15:15, the log's times; top_function 804 s wall time of
 its lane, slice_function 509 s, scan_selftest 180 s).
+
+At 021c657 (the README commit after the release record; documents only since
+4195432), on a clean clone with an empty HOME and nothing beside it: 17 of
+17 steps, top_function 732 s wall time of its lane, slice_function 444 s,
+scan_selftest 156 s.

@@ -269,3 +269,12 @@ phase 0 gate and OpenSTA's blocked rising edge at a gate whose SE is held.
 Its ECO stage ran to its end for the first time since run 26, and its
 final stage gives setup -88.0 ps (the phase ring into a phase gate's
 enable) and hold +5.2 ps on extracted parasitics.
+
+Top run 34 (4195432) reruns the top from its trim ECO on run 33's databases,
+with the trim's launch moves, clock net splits and clock gate buffers and a
+new touch-up ECO stage after it (``rop_top_run34``). It is the release's
+layout: one ``make signoff`` from a clean checkout of 4195432 gives
+``SIGNOFF PASS rop_slice`` and ``SIGNOFF FAIL rop_top`` (setup -6.7 ps,
+port-register skew 74.5 ps, clock slew 74.7 ps, and the ``record`` item on
+run 25's recorded figures), with every own check but flat timing passing
+(``release``).
