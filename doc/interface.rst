@@ -89,7 +89,7 @@ Memory layout
   ``8k`` to ``8k+7``, sample ``n`` in data bits ``[32*(n%8) +: 32]`` and
   strobe bits ``[4*(n%8) +: 4]``.
 - The metadata word of block ``B`` lies at ``MD_BASE + 8*B``. Both base
-  registers hold bits [31:8]; bits [7:0] read as zero.
+  registers hold bits [31:8].
 
 Top level: ``rop_top``
 ----------------------
@@ -170,7 +170,7 @@ The top sends a beat only when it holds a credit. It starts with
 ``L2_CREDITS`` credits when the core leaves reset, spends one a beat, and gets
 one back on each cycle with ``l2w_credit`` high. The L2 returns credits in
 beat order. A color block is eight beats in order (``k`` = 0 to 7, ``l2w_last``
-on the eighth) with no beat of another block between them. A metadata write is
+on the eighth) with no other beat between them. A metadata write is
 one beat with ``l2w_type = 1``, ``l2w_last = 1``, the address
 ``MD_BASE + 32*(B >> 2)``, the word in data bits ``[64*B[1:0] +: 64]`` and
 strobes ``[8*B[1:0] +: 8]``. The other lanes of the data carry copies of the
@@ -188,14 +188,17 @@ APB
 ~~~
 
 APB3 with wait states. Accesses to APB-side registers complete in the setup
-and access cycles with no wait. Accesses to core-side registers wait for a
-handshake with the core (``apb_pready`` low for at most 16 ``pclk``
-cycles). An access to an unmapped address (0x40 and above, or ``apb_paddr[1:0]``
-not zero), a write to a read-only register, and any access to a core-side
-register while the core is in reset complete with ``apb_pslverr`` high, read
-data 0 and no effect. The APB side sees the core leave reset up to 4
-``pclk`` cycles after ``rst_n`` rises, and answers core-side accesses with
-``apb_pslverr`` until then.
+and access cycles with no wait, except just after an APB reset (below).
+Accesses to core-side registers wait for a handshake with the core
+(``apb_pready`` low for at most 16 ``pclk`` cycles). An access to an unmapped
+address (0x40 and above, or ``apb_paddr[1:0]`` not zero), a write to a
+read-only register, and any access to a core-side register while the core is
+in reset complete with ``apb_pslverr`` high, read data 0 and no effect. The
+APB side sees the core leave reset up to 4 ``pclk`` cycles after ``rst_n``
+rises, and answers core-side accesses with ``apb_pslverr`` until then. It does
+the same for up to 4 ``pclk`` cycles after ``presetn`` rises. An access that
+starts within two ``pclk`` cycles of ``presetn`` rising may wait until the APB
+side has left reset.
 
 Registers
 ~~~~~~~~~
@@ -212,8 +215,11 @@ Offset   Name         Side   Reset     Fields
 0x18     L2_CREDITS   APB    8         [5:0] beat credits; 0 is taken as 1
 0x1C     ERROR        APB    0         [0] ILLEGAL, write 1 to clear
 0x20     FRAG_COUNT   core   0         fragments accepted
-0x24     DECOMP_COUNT core   0         decompression passes
-0x28     MD_HITS      core   0         opens answered from the cache
+0x24     DECOMP_COUNT core   0         fill passes and partial-overwrite
+                                       decompressions
+0x28     MD_HITS      core   0         opens answered without a metadata
+                                       read (write buffer, cache or
+                                       write-back buffer)
 0x2C     MD_MISSES    core   0         opens that read the metadata channel
 0x30     DRAINS       core   0         blocks written with data beats
 0x34     COMPRESSED   core   0         blocks closed as constant or plane
@@ -221,17 +227,25 @@ Offset   Name         Side   Reset     Fields
 0x3C     PARAMS       APB    \-        [4:0] DECOMP_LANES, read only
 ======== ============ ====== ========= ====================================
 
-STATUS, the counters, MAX_WAIT and PARAMS are read only. Counters are 32
-bits, wrap, and are cleared by a core reset. When an event
-sets ``ERROR.ILLEGAL`` in the cycle of a write that clears it, the bit stays
-set. ``IDLE`` is 1
-when no fragment is held anywhere, no block is open and no write or metadata
-request is outstanding. ``FLUSH_BUSY`` is 1 from the write of FLUSH until the
-flush has ended. ``CONFIG_BUSY`` is 1 while a configuration update is pending
-or running. ``MAX_WAIT`` is the largest number of cycles that any fragment
-spent from reaching its slice's pins to its tile-buffer write (or, for a full
-cover, to its update of the slot) since the core left reset, saturating at
-255. It includes the queue wait behind older work.
+Bits that the table does not list read as zero.
+
+STATUS, the counters, MAX_WAIT and PARAMS are read only. Counters are 32 bits,
+wrap, and are cleared by a core reset. An event counts when its unit handles
+it. ``FRAG_COUNT`` counts, and ``ERROR.ILLEGAL`` is set, when the input stage
+passes a fragment on, which under back-pressure can be long after its
+acceptance. ``MD_MISSES`` counts when a read is queued and ``DRAINS`` when a
+slice closes a block, both ahead of the channel. All of them are exact when
+``IDLE`` is 1. When an event sets ``ERROR.ILLEGAL`` in the cycle of a write
+that clears it, the bit stays set. ``IDLE`` is 1 when the core is not
+invalidating its tags after a core reset, no fragment is held anywhere, no
+block is open and no write or metadata request is outstanding. A fragment that
+waits at a port that has not accepted it is not held. ``FLUSH_BUSY`` is 1 from
+the write of FLUSH until the flush has ended. ``CONFIG_BUSY`` is 1 while a
+configuration update is pending or running. ``MAX_WAIT`` is the largest number
+of cycles that any fragment spent from reaching its slice's pins to its
+tile-buffer write (or, for a full cover, to its update of the slot) since the
+core left reset, saturating at 255. It includes the queue wait behind older
+work.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +259,9 @@ every fragment accepted before the change is written with the old surface,
 metadata base and clear color, and every one after it with the new.
 L2_CREDITS is loaded only when the core leaves reset, so a write to it alone
 starts no update and no flush. Whether ``CONFIG_BUSY`` shows 1 for a few
-cycles after such a write is left free. ENABLE is taken at once.
+cycles after such a write, or after an APB reset that changes none of the
+three, is left free. ENABLE is taken at once, through a synchronizer, so the
+readys follow it within 4 ``clk`` cycles of the end of the write.
 
 Flush
 ~~~~~
@@ -274,7 +290,8 @@ Resets
   registers, and only then raises the readys. Open blocks are lost, so the
   surface is as the L2 last saw it.
 - An APB reset (``presetn`` low) returns the APB registers to their reset
-  values. CTRL.ENABLE falls, so the readys fall after the fragments in flight.
+  values. CTRL.ENABLE falls, and the readys follow it through the same
+  synchronizer as after a write of ENABLE = 0 (Configuration updates).
   A change of CLEAR_COLOR, SURFACE_BASE or MD_BASE starts a configuration
   update with flush, as above. The APB-side handshakes restart, and an access
   in flight is lost.
@@ -367,7 +384,9 @@ wr_strb           out    32    byte enables
 wr_last           out    1     eighth beat
 wr_credit         in     1     one beat buffer freed in the combiner
 cfg_clear_color   in     32    static while the slice is busy
-cfg_flush         in     1     evict every open block once the queue is empty
+cfg_flush         in     1     evict every open block once the queue is
+                               empty. The top sends no fragment while it
+                               is high.
 stat_idle         out    1     queue empty, no block open, nothing in
                                flight, every credit back
 stat_decomp       out    1     one decompression pass started
@@ -400,13 +419,13 @@ open, a pending flag, an open-wanted flag and an age for the eviction order.
 There is no dirty bit, because every open block is written back on eviction.
 
 - A fragment for a block that is not open takes a free slot at once, or
-  evicts the least recently used slot that is answered and has no fill
-  pending, and marks the slot for an open. It writes its samples into the
-  tile buffer and sets them in the written-sample mask without waiting for
-  the answer. The request channel sends waiting closes first, then marked
-  opens, lowest slot first, one for each request credit, so no fragment
-  waits for the channel. A full cover of a block that is not open sends an
-  open too.
+  evicts, among the slots that are answered and have no fill pending, the
+  one that a fragment touched least recently, and marks the slot for an
+  open. It writes its samples into the tile buffer and sets them in the
+  written-sample mask without waiting for the answer. The request channel
+  sends waiting closes first, then marked opens, lowest slot first, one for
+  each request credit, so no fragment waits for the channel. A full cover
+  of a block that is not open sends an open too.
 - The victim choice is pipelined over a few cycles, so a slot that has just
   become evictable may be passed over by the eviction that follows. Which
   slot is taken in that window is free, as long as it was evictable.
@@ -430,7 +449,8 @@ There is no dirty bit, because every open block is written back on eviction.
   with no data beats. Any other block drains eight beats: all strobes for a
   block opened clear, constant or plane, the written-sample mask for one
   opened uncompressed. The close carries the new metadata word: the constant
-  or plane word, else state uncompressed with all other fields zero.
+  or plane word, else state uncompressed with all other fields zero. A slice
+  drains one block at a time, in the order of its closes.
 - A slot is never evicted, closed or reused until its open has been
   answered, and never while a fragment that has passed lookup still holds
   it.

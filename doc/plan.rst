@@ -312,9 +312,11 @@ Both bounds are counted in ``clk`` edges and asserted in the RTL.
   mask.
 
 Work already in a slice adds its own occupancy to the 8 cycles, one cycle for
-each fragment and ``64 / DECOMP_LANES`` for a partial overwrite of a compressed
-block (4 at 16 lanes). The queue is 16 entries deep, so this wait is
-bounded, and ``MAX_WAIT`` reports the largest seen.
+each quad that a fragment writes (a full cover's slot update takes one), one
+more for each of its accesses that waits a cycle for its bank, and
+``64 / DECOMP_LANES`` for a partial overwrite of a compressed block (4 at 16
+lanes). The queue is 16 entries deep, so this wait is bounded, and
+``MAX_WAIT`` reports the largest seen.
 
 Throughput
 ----------

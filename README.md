@@ -57,7 +57,7 @@ run 34) unless it names another run.
 | IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.244%, top 1.178% (232.1 mW); `make ir-shift` at 1.25 times the functional workload (the higher): slice 0.248%, top 1.468%, both levels added 1.468% |
 | DRC | the kit's deck, no marker | both levels pass |
 | Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 44,697, top 23,033 of its own, sign-off's synthesized count (`size` passes at both levels); the plan's table gives 40,721 and 23,014 from the flow's synthesis report at 28a27cb; the difference was not traced |
-| Throughput | at least 95% of 1.9 fragments a cycle | 1.940 a cycle, also in the gate-level workload run |
+| Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle, also in the gate-level workload run |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels |
 | CI | about 20 minutes | 17 of 17 steps in 804 s on a clean clone with an empty HOME (`runs/ci.rst`) |
