@@ -116,7 +116,7 @@ module rop_slice_tb;
   block_bits_t   surface [int unsigned];
   logic [3:0]    last_footprint [int unsigned];
   bit            footprint_known [int unsigned];
-  int            drain_left [int unsigned];     // beats of uncompressed closes not yet seen; a beat may come first
+  int            drain_left [int unsigned];     // beats of uncompressed closes not yet seen
   int            beats_seen [int unsigned];
 
   function automatic void seed_block(int unsigned block, logic [63:0] word);
@@ -131,6 +131,9 @@ module rop_slice_tb;
   int credit_delay_max = 4;      // request and beat credits come back 1 to this many cycles late
   int answer_delay_max = 8;
   int send_pct = 100;            // chance of presenting fragments in a cycle that has credits
+  bit pairs_allowed = 1'b1;      // two fragments may be presented in one cycle
+  bit hold_request_credits = 1'b0;
+  bit hold_answers = 1'b0;
 
   // TOP'S SIDE OF THE CHANNELS
   typedef struct {
@@ -163,6 +166,14 @@ module rop_slice_tb;
 
   // Requests and beats on the pins in this cycle
   function automatic void take_outputs();
+    int closed_ahead;
+
+    // A block's beats follow its close, so the close must have left in an earlier cycle
+    closed_ahead = 0;
+    if (wr_valid && drain_left.exists(int'(wr_addr[26:3]))) begin
+      closed_ahead = drain_left[int'(wr_addr[26:3])];
+    end
+
     if (frag_credit) begin
       frag_credits++;
       frags_known--;
@@ -245,6 +256,9 @@ module rop_slice_tb;
         if (wr_last != (beat == 7)) begin
           fail($sformatf("wr_last %0b on beat %0d of block %06h", wr_last, beat, block));
         end
+        if (closed_ahead <= 0) begin
+          fail($sformatf("beat %0d of block %06h before its close on the request channel", beat, block));
+        end
         beats_seen[block]++;
         drain_left[block]--;
         for (int i = 0; i < 8; i++) begin
@@ -291,7 +305,7 @@ module rop_slice_tb;
 
     count = 0;
     if (send_queue.size() > 0 && frag_credits > 0 && rnd(100) < send_pct) begin
-      count = (send_queue.size() > 1 && frag_credits > 1 && rnd(3) != 0) ? 2 : 1;
+      count = (pairs_allowed && send_queue.size() > 1 && frag_credits > 1 && rnd(3) != 0) ? 2 : 1;
     end
     frag_a_valid = count > 0;
     frag_b_valid = count > 1;
@@ -321,14 +335,14 @@ module rop_slice_tb;
     meta_rsp_valid = 1'b0;
     meta_rsp_slot = 5'(rand32());
     meta_rsp_data = {rand32(), rand32()};
-    if (answers.size() > 0 && answers[0].due <= cycle) begin
+    if (!hold_answers && answers.size() > 0 && answers[0].due <= cycle) begin
       meta_rsp_valid = 1'b1;
       meta_rsp_slot = answers[0].slot;
       meta_rsp_data = answers[0].data;
       void'(answers.pop_front());
     end
 
-    meta_req_credit = request_credit_due.size() > 0 && request_credit_due[0] <= cycle;
+    meta_req_credit = !hold_request_credits && request_credit_due.size() > 0 && request_credit_due[0] <= cycle;
     if (meta_req_credit) begin
       void'(request_credit_due.pop_front());
     end
@@ -489,6 +503,185 @@ module rop_slice_tb;
     flush_and_compare("traffic");
   endtask
 
+  // DIRECTED PHASES
+  function automatic int unsigned clear_block();
+    int unsigned block;
+    block = new_block();
+    seed_block(block, '0);
+    return block;
+  endfunction
+
+  // Sample 0 of pixel (0,0) alone, so the block stays partly written
+  function automatic logic [127:0] first_sample(int unsigned block);
+    return rop_ref::pack_fragment(rand32(), 64'h1, 24'(block), 0, 0, 0, 0);
+  endfunction
+
+  function automatic void phase_report(string phase, int errors_before);
+    $display("%s: %0d errors, cycle %0d", phase, errors - errors_before, cycle);
+  endfunction
+
+  task automatic wait_answered(int expected_open, string phase);
+    int guard;
+    guard = 0;
+    wait_sent();
+    while ((open_slots != expected_open || answers.size() != 0 || request_credit_due.size() != 0)
+           && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (open_slots != expected_open || answers.size() != 0) begin
+      fail($sformatf("%s: %0d blocks open and %0d unanswered, expected %0d open and all answered", phase,
+                     open_slots, answers.size(), expected_open));
+    end
+  endtask
+
+  // Eight clear blocks are opened and their answers held. A full cover of a ninth block then reaches the pins on
+  // edge 0, and the eight answers follow on edges 1 to 8. An answer that starts no pass is not older work, so the
+  // full cover must update its slot within 8 cycles of the pins, and MAX_WAIT must show it.
+  task automatic full_cover_among_answers();
+    int unsigned block;
+    logic [127:0] full;
+    logic [7:0] wait_before;
+    longint edge_zero;
+    int guard;
+    int errors_before;
+
+    errors_before = errors;
+    pairs_allowed = 1'b0;
+    hold_answers = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      send_queue.push_back(stimulus::pixel_fragment(clear_block(), 1, 1, rand32()));
+    end
+    wait_sent();
+    guard = 0;
+    while ((answers.size() != 8 || request_credit_due.size() != 0) && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    settle(8);
+    #0.1;
+    if (answers.size() != 8 || open_slots != 8) begin
+      fail($sformatf("full cover among answers: %0d blocks open and %0d answers held, expected 8 and 8",
+                     open_slots, answers.size()));
+    end
+
+    // Each of the eight fragments had at most seven older ones ahead of it
+    wait_before = stat_max_wait;
+    if (wait_before > 8 + 7) begin
+      fail($sformatf("full cover among answers: MAX_WAIT %0d after eight plain fragments one a cycle, %s %0d",
+                     wait_before, "the bound is", 8 + 7));
+    end
+
+    block = clear_block();
+    footprint_known[block] = 1'b1;
+    full = stimulus::full_cover(block, rand32());
+    @(negedge clk);
+    send_queue.push_back(full);
+    #0.1;
+    edge_zero = cycle;
+    if (!frag_a_valid || frag_a_data != full || frag_b_valid) begin
+      fail("full cover among answers: the full cover was not presented alone");
+    end
+    for (int k = 0; k < answers.size(); k++) begin
+      answers[k].due = edge_zero + 1 + k;
+    end
+    hold_answers = 1'b0;
+
+    // Well past edge 8, so that MAX_WAIT has taken the full cover's wait
+    settle(24);
+    #0.1;
+    if (stat_max_wait > 8 && stat_max_wait > wait_before) begin
+      fail($sformatf("full cover among answers: MAX_WAIT %0d, the full cover must update its slot within 8 cycles",
+                     stat_max_wait));
+    end
+    $display("full cover among answers: MAX_WAIT %0d before the full cover, %0d after", wait_before,
+             stat_max_wait);
+
+    pairs_allowed = 1'b1;
+    flush_and_compare("full cover among answers");
+    phase_report("full cover among answers", errors_before);
+  endtask
+
+  // Thirty-one partly written clear blocks are opened and answered. A 32nd block takes the last slot and its
+  // open takes the request credit, which the bench then keeps for 400 cycles. A 33rd block evicts a partly written
+  // block, whose close cannot leave, so none of its beats may leave either.
+  task automatic close_held_by_credit();
+    int beats_before;
+    int raw_before;
+    int guard;
+    int errors_before;
+
+    errors_before = errors;
+    pairs_allowed = 1'b0;
+    for (int i = 0; i < 31; i++) begin
+      send_queue.push_back(first_sample(clear_block()));
+    end
+    wait_answered(31, "close held by the credit");
+
+    hold_request_credits = 1'b1;
+    send_queue.push_back(first_sample(clear_block()));
+    guard = 0;
+    while ((open_slots != 32 || answers.size() != 0) && guard < 200) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (open_slots != 32 || request_credit_due.size() != 1) begin
+      fail($sformatf("close held by the credit: %0d blocks open and %0d request credits away, expected 32 and 1",
+                     open_slots, request_credit_due.size()));
+    end
+
+    beats_before = beats;
+    raw_before = closes_raw;
+    send_queue.push_back(first_sample(clear_block()));
+    settle(400);
+    if (beats != beats_before) begin
+      fail($sformatf("close held by the credit: %0d beats left while no close could leave", beats - beats_before));
+    end
+
+    hold_request_credits = 1'b0;
+    guard = 0;
+    while ((closes_raw < raw_before + 1 || beats < beats_before + 8) && guard < 200) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (closes_raw != raw_before + 1 || beats != beats_before + 8) begin
+      fail($sformatf("close held by the credit: %0d uncompressed closes and %0d beats after the credit, %s",
+                     closes_raw - raw_before, beats - beats_before, "expected 1 and 8"));
+    end
+
+    pairs_allowed = 1'b1;
+    flush_and_compare("close held by the credit");
+    phase_report("close held by the credit", errors_before);
+  endtask
+
+  // Forty new blocks arrive one a cycle at an empty slice, each partly written, four times over. Opens queue up
+  // behind the one request credit, which comes back 1 to 3 cycles after each request, so the evictions that start
+  // once the slots run out push their closes while opens are still being sent.
+  task automatic closes_among_opens();
+    int delay_before;
+    int raw_before;
+    int errors_before;
+
+    errors_before = errors;
+    delay_before = credit_delay_max;
+    credit_delay_max = 3;
+    pairs_allowed = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      raw_before = closes_raw;
+      for (int i = 0; i < 40; i++) begin
+        send_queue.push_back(first_sample(clear_block()));
+      end
+      flush_and_compare("closes among opens");
+      if (closes_raw != raw_before + 40) begin
+        fail($sformatf("closes among opens: %0d uncompressed closes, expected 40", closes_raw - raw_before));
+      end
+    end
+
+    pairs_allowed = 1'b1;
+    credit_delay_max = delay_before;
+    phase_report("closes among opens", errors_before);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -504,6 +697,10 @@ module rop_slice_tb;
     if (!stat_idle) begin
       fail("stat_idle low after reset with nothing sent");
     end
+
+    full_cover_among_answers();
+    close_held_by_credit();
+    closes_among_opens();
 
     compressed_closes();
     fill_and_drain();

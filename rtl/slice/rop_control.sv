@@ -104,6 +104,7 @@ module rop_control #(
   output logic [23:0]   push_block,
   output logic [61:0]   push_data,
   input  logic          req_space,
+  input  logic          req_close_idle,    // every pushed close has been sent
 
   // FLUSH AND STATUS
   input  logic          flush,
@@ -386,20 +387,24 @@ module rop_control #(
   logic start_fill;
   logic start_evict;
   logic first_action;
+  logic drain_go;
   logic frag_issue;
 
   assign idle_mode        = mode == IDLE;
-  assign act_full_hit     = idle_mode && l3_valid && l3_hit && l3_full && !rsp_valid;
+  assign act_full_hit     = idle_mode && l3_valid && l3_hit && l3_full;
   assign act_decomp_start = idle_mode && l3_valid && l3_hit && !l3_full && l3_held && issue_ready;
   assign act_write_first  = idle_mode && l3_valid && l3_hit && !l3_full && !l3_held && issue_ready;
   assign can_alloc        = idle_mode && l3_valid && !l3_hit && free_any;
-  assign act_alloc_full   = can_alloc && l3_full && !rsp_valid;
+  assign act_alloc_full   = can_alloc && l3_full;
   assign act_alloc_write  = can_alloc && !l3_full && issue_ready;
   assign act_frag_write   = mode == FRAG && issue_ready;
   assign act_decomp_chunk = mode == DECOMP && issue_ready;
   assign act_fill_chunk   = mode == FILL && issue_ready && !fill_skip;
   assign start_fill       = idle_mode && fill_any && (frag_path_empty || l3_blocked);
   assign start_evict      = idle_mode && !fill_any && (needs_evict || flush_ready);
+
+  // A block's beats wait for a write credit and for its close to have left on the request channel
+  assign drain_go     = credit_ok && req_close_idle;
 
   assign first_action = act_full_hit || act_decomp_start || act_write_first || act_alloc_full || act_alloc_write;
   assign frag_issue   = act_write_first || act_alloc_write || act_frag_write;
@@ -599,7 +604,7 @@ module rop_control #(
       end
 
       EV_DRAIN: begin
-        if (issue_ready && credit_ok) begin
+        if (issue_ready && drain_go) begin
           chunk_next = chunk + 3'd1;
           if (chunk == 3'd7) begin
             mode_next = EV_END;
@@ -731,14 +736,14 @@ module rop_control #(
       issue_test       = 1'b1;
       issue_mark       = chunk_last;
     end else if (mode == EV_DRAIN) begin
-      issue_valid      = credit_ok;
+      issue_valid      = drain_go;
       issue_row        = {job_index, chunk[2:1]};
       issue_half       = chunk[0];
       issue_read_banks = chunk[0] ? 8'hF0 : 8'h0F;
       issue_cover      = (port_state == rop_pkg::MD_UNCOMPRESSED) ? drain_written : 16'hFFFF;
       issue_fill       = (port_state == rop_pkg::MD_CLEAR) ? ~drain_written : 16'd0;
       issue_drain      = 1'b1;
-      beat_issue       = credit_ok && issue_ready;
+      beat_issue       = drain_go && issue_ready;
     end
   end
 

@@ -25,6 +25,7 @@ module rop_meta_request (
   output logic [23:0]   send_block,
   output logic [63:0]   send_data,
   output logic          empty,
+  output logic          close_idle,        // no close waits to be sent
   output logic          credits_home
 );
 
@@ -53,6 +54,7 @@ module rop_meta_request (
   assign close_sent    = send && close_waiting;
   assign open_sent     = send && !close_waiting;
   assign empty         = !close_waiting && !open_waiting;
+  assign close_idle    = !close_waiting;
 
   // OPEN PICK
   // The lowest slot that waits goes first. Every waiting slot is sent within 32 opens, because a

@@ -74,7 +74,6 @@ module rop_open_table (
   // SHARED WRITE BUSES
   // Wide fields are clock gated a slot at a time, and their reset value rides on these buses
   logic [23:0]          block_bus;
-  logic [PAYLOAD_W-1:0] payload_bus;
   logic [63:0]          set_bus;
   logic                 keep_bus;
   logic [31:0]          response_slot;
@@ -87,16 +86,14 @@ module rop_open_table (
   assign response_slot = rsp_valid ? (32'd1 << rsp_slot) : 32'd0;
   assign response_fill = (rsp_state == rop_pkg::MD_CONSTANT) || (rsp_state == rop_pkg::MD_PLANE);
 
-  // An answer takes the payload bus; the control holds a hold command back in that cycle
-  always_comb begin
-    if (!rst_n) begin
-      payload_bus = '0;
-    end else if (rsp_valid) begin
-      payload_bus = {rsp_steps, rsp_color, rsp_state};
-    end else begin
-      payload_bus = {24'd0, cmd_color, rop_pkg::MD_CONSTANT};
-    end
-  end
+  // An answer and a hold write their slots from buses of their own, so both can land in one
+  // cycle. On the same slot the hold wins: an answer to a slot whose samples are all written
+  // records only that the open was answered.
+  logic [PAYLOAD_W-1:0] answer_bus;
+  logic [PAYLOAD_W-1:0] hold_bus;
+
+  assign answer_bus = rst_n ? {rsp_steps, rsp_color, rsp_state} : '0;
+  assign hold_bus   = rst_n ? {24'd0, cmd_color, rop_pkg::MD_CONSTANT} : '0;
 
   // SLOTS
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
@@ -171,7 +168,7 @@ module rop_open_table (
 
     rop_clock_gate u_payload_gate (
       .clk(clk),
-      .enable((rsp_valid ? (answered && !held[j]) : (selected && cmd_hold)) || !rst_n),
+      .enable((selected && cmd_hold) || (answered && !held[j]) || !rst_n),
       .test_enable(scan_en),
       .gated_clk(payload_clk)
     );
@@ -179,7 +176,7 @@ module rop_open_table (
     logic [PAYLOAD_W-1:0] payload_value;
 
     always_ff @(posedge payload_clk) begin
-      payload_value <= payload_bus;
+      payload_value <= (selected && cmd_hold) ? hold_bus : answer_bus;
     end
 
     assign payload[j] = payload_value;
@@ -442,7 +439,6 @@ module rop_open_table (
 
   assign reset_seen = reset_edges == 3'd4;
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(rsp_valid && cmd_hold));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(rsp_valid && !pending[rsp_slot]));
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(cmd_alloc && (cmd_slot != free_slot || !free_any)));

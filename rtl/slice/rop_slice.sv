@@ -375,6 +375,7 @@ module rop_slice #(
   logic [61:0]   push_data;
   logic          req_space;
   logic          req_empty;
+  logic          req_close_idle;
   logic          req_credits_home;
   logic          send;
   logic          send_close;
@@ -402,6 +403,7 @@ module rop_slice #(
     .send_block(send_block),
     .send_data(send_data),
     .empty(req_empty),
+    .close_idle(req_close_idle),
     .credits_home(req_credits_home)
   );
 
@@ -501,6 +503,7 @@ module rop_slice #(
     .push_block(push_block),
     .push_data(push_data),
     .req_space(req_space),
+    .req_close_idle(req_close_idle),
     .flush(flush),
     .req_empty(req_empty),
     .req_credits_home(req_credits_home),
