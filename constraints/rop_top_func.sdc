@@ -19,6 +19,9 @@ set_timing_derate -late 1.05
 set sram_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+# Their setup and hold times take the 10% too, as the slice's banks do; they are only ever
+# made longer, since a shorter one would help
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

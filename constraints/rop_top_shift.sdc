@@ -3,11 +3,21 @@ create_clock -name clk -period 1000 [get_ports clk]
 
 # Each phase gate passes one clk pulse in five: phase k rises on master edge 2k+1 and falls half
 # a master period later. Phase 0 clocks the top and its SRAMs, phase N+1 slice N.
-# The tree builder clones the phase 0 gate where its registers lie apart (two clones on top run
-# 30), so shift_top is defined on every copy's output as well. A copy's name keeps the brackets
-# as plain characters, which only '?' matches.
+# The tree builder copies the phase 0 gate where its registers lie apart, naming each copy
+# clone_<n>_u_clock_reset.g_phase[0].u_gate.u_icg, and shift_top is defined on every copy's
+# output as well. The database keeps a copy's brackets as plain characters and a netlist read
+# from Verilog escapes them, so no one pin pattern finds the copies in both. They are found by
+# their names with the escapes taken out, and the number found is kept in phase0_copy_count for
+# the flow and flat timing, which compare it with the number that the tree stage made.
 set phase0_outputs [get_pins {u_clock_reset.g_phase\[0\].u_gate.u_icg/GCLK}]
-set phase0_outputs [concat $phase0_outputs [get_pins -quiet {clone_*_u_clock_reset.g_phase?0?.u_gate.u_icg/GCLK}]]
+set phase0_copy_count 0
+foreach cell [get_cells *] {
+  set name [string map {\\ {}} [get_full_name $cell]]
+  if {[string match {clone_*_u_clock_reset.g_phase\[0\].u_gate.u_icg} $name]} {
+    set phase0_outputs [concat $phase0_outputs [get_pins -of_objects $cell -filter "direction == output"]]
+    incr phase0_copy_count
+  }
+}
 create_generated_clock -name shift_top -source [get_ports clk] -edges {1 2 11} $phase0_outputs
 create_generated_clock -name shift_s0 -source [get_ports clk] -edges {3 4 13} [get_pins {u_clock_reset.g_phase\[1\].u_gate.u_icg/GCLK}]
 create_generated_clock -name shift_s1 -source [get_ports clk] -edges {5 6 15} [get_pins {u_clock_reset.g_phase\[2\].u_gate.u_icg/GCLK}]
@@ -32,6 +42,9 @@ set_timing_derate -late 1.05
 set sram_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+# Their setup and hold times take the 10% too, as the slice's banks do; they are only ever
+# made longer, since a shorter one would help
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

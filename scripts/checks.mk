@@ -237,6 +237,8 @@ FLAT_SDC_func ?= constraints/rop_top_func.sdc
 FLAT_SDC_shift ?= constraints/rop_top_shift.sdc
 FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_THREADS ?= 3
+# The number of copies of the phase 0 gate that the top's tree stage made
+FLAT_PHASE0_COPIES ?= $(dir $(FLAT_TOP_ODB))reports/phase0_copies.txt
 FLAT_SPEF = $(FLAT_BUILD)/parasitics_$(FLAT_PARASITICS)
 
 .PHONY: flat-timing
@@ -261,7 +263,7 @@ flat-timing:
 	      sdc=$$([ $$mode = func ] && echo "$(FLAT_SDC_func)" || echo "$(FLAT_SDC_shift)"); \
 	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC="$$sdc" FLAT_DIR=$(FLAT_SPEF) FLAT_OUT=$(FLAT_BUILD) \
 	        FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICES="$(FLAT_SLICES)" FLAT_THREADS=$(FLAT_THREADS) \
-	        FLAT_SCAN_EN_LIMIT=$(SCAN_EN_BUDGET) \
+	        FLAT_SCAN_EN_LIMIT=$(SCAN_EN_BUDGET) FLAT_PHASE0_COPIES=$(FLAT_PHASE0_COPIES) \
 	        sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	      grep -E '^(PASS|FAIL|INFO) ' $$log || true; \
 	      grep -q -E '^[0-9]+ passed, 0 failed$$' $$log \
@@ -410,8 +412,10 @@ test-closing-checks:
 	$(call expect_failure,flat-timing shift on tests/cases/flat_timing_bad,$(CLOSING_SELFTEST)/flat_shift.out,\
 	  flat-timing FLAT_BUILD=$(CLOSING_SELFTEST)/flat_shift FLAT_SLICE_ODB=$(CLOSING_SELFTEST)/flat_rop_slice.odb \
 	  FLAT_TOP_ODB=$(CLOSING_SELFTEST)/flat_rop_top.odb FLAT_PARASITICS=estimate FLAT_CLOCKS=ideal \
-	  FLAT_MODES=shift FLAT_CORNERS=FF FLAT_SDC_shift=tests/cases/flat_timing_bad/shift.sdc,\
-	  "FAIL shift FF: scan_en delay: worst" "PASS shift FF: setup: WNS" "PASS shift FF: hold: WNS")
+	  FLAT_MODES=shift FLAT_CORNERS=FF FLAT_SDC_shift=tests/cases/flat_timing_bad/shift.sdc \
+	  FLAT_PHASE0_COPIES=tests/cases/flat_timing_bad/phase0_copies.txt,\
+	  "FAIL shift FF: scan_en delay: worst" "FAIL shift FF: phase 0 copies: 0 found by the constraints" \
+	  "PASS shift FF: setup: WNS" "PASS shift FF: hold: WNS")
 	$(call expect_failure,flat-timing on unrouted databases,$(CLOSING_SELFTEST)/flat_unrouted.out,\
 	  flat-timing FLAT_BUILD=$(CLOSING_SELFTEST)/flat FLAT_SLICE_ODB=$(CLOSING_SELFTEST)/flat_rop_slice.odb \
 	  FLAT_TOP_ODB=$(CLOSING_SELFTEST)/missing.odb FLAT_PARASITICS=extract,\

@@ -152,6 +152,30 @@ if {$clocks eq "propagated"} {
 }
 puts "INFO $scene: clocks $clocks"
 
+# PHASE 0 GATE COPIES
+# The shift SDC defines shift_top on the phase 0 gate and on every copy that the tree builder made
+# of it, and counts the copies it found in phase0_copy_count. A copy that it misses leaves its
+# registers on clk, so the count must equal the number that the tree stage wrote,
+# FLAT_PHASE0_COPIES (a file that holds the number).
+if {$mode eq "shift"} {
+  set copies_file [expr {[info exists ::env(FLAT_PHASE0_COPIES)] ? $::env(FLAT_PHASE0_COPIES) : ""}]
+  if {$copies_file eq "" || ![file readable $copies_file]} {
+    stop "phase 0 copies" "no count from the tree stage: '$copies_file'"
+  }
+  set channel [open $copies_file]
+  set made [string trim [read $channel]]
+  close $channel
+  if {![string is integer -strict $made]} {
+    stop "phase 0 copies" "$copies_file holds '$made', not a number"
+  }
+  if {![info exists ::phase0_copy_count]} {
+    result 0 "phase 0 copies" "$sdc sets no phase0_copy_count, the tree stage made $made"
+  } else {
+    result [expr {$::phase0_copy_count == $made}] "phase 0 copies" \
+      "$::phase0_copy_count found by the constraints, $made made by the tree stage"
+  }
+}
+
 # The top's SDC derates only its own SRAMs. The banks inside the slices take the same 10% as
 # in the slice's own constraints, because their view is typical only.
 set banks [get_lib_cells */fakeram7_128x64]

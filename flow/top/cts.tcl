@@ -246,6 +246,22 @@ if {$view_clock eq "propagated"} {
 detailed_placement
 estimate_parasitics -placement
 
+# COPIES OF THE PHASE 0 GATE
+# The tree builder copies the phase 0 gate where its registers lie apart. The shift constraints
+# find the copies by name, and flat timing and the shift list compare the number that they
+# found with the number written here.
+set phase0_copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {clone_*_u_clock_reset.g_phase\[0\].u_gate.u_icg} [string map {\\ {}} [$inst getName]]]} {
+    incr phase0_copies
+  }
+}
+file mkdir $top_build/reports
+set channel [open $top_build/reports/phase0_copies.txt w]
+puts $channel $phase0_copies
+close $channel
+utl::info FLW 630 "$phase0_copies copies of the phase 0 gate"
+
 global_connect
 check_supplies
 write_db $top_build/6_1_cts.odb

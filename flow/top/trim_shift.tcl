@@ -25,9 +25,14 @@ set_propagated_clock [all_clocks]
 read_spef $top_build/$::env(TRIM_FROM).spef
 
 # The tree builder's copies of the phase 0 gate must carry shift_top, or the registers behind them
-# would be timed on clk and the list would hold paths that sign-off does not see
+# would be timed on clk and the list would hold paths that sign-off does not see. The constraints
+# must find as many copies as the tree stage made.
+set made [string trim [read [open [require_file $top_build/reports/phase0_copies.txt]]]]
+if {$::phase0_copy_count != $made} {
+  utl::error FLW 563 "the shift constraints found $::phase0_copy_count copies of the phase 0 gate, the tree stage made $made"
+}
 set copies 0
-foreach pin [get_pins -quiet {clone_*_u_clock_reset.g_phase?0?.u_gate.u_icg/GCLK}] {
+foreach pin [lrange $::phase0_outputs 1 end] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {"shift_top" ni $clocks} {
     utl::error FLW 560 "[get_full_name $pin] does not carry shift_top: $clocks"
