@@ -92,6 +92,14 @@ constraints  ``rop_slice_func.sdc``,          ``rop_top_func.sdc``,            `
 pins                                          ``rop_top.pins``                 ``9_final.def``, by ``scripts/pin_list.py``
 ============ ================================ ================================ ==================================================
 
+The top's shift constraints define ``shift_top`` on the phase 0 gate and on
+each copy of it that the tree builder made (``clone_<n>_u_clock_reset.g_phase[0].u_gate.u_icg``).
+They find the copies by name with any escapes taken out, so the same file
+serves the database and a netlist read from Verilog, and they leave the number
+found in the Tcl variable ``phase0_copy_count``. A tool that reads them should
+find as many copies as the netlist holds; ``make flat-timing`` fails in shift
+when the number differs from the one that the tree stage wrote.
+
 The slice's abstract, models and insertion delays are the ones that the top's
 flow reads (``make slice-views``), copied. The top's are written by ``make
 handoff`` itself. The kit has one extraction rule set (``rcx_patterns.rules``),

@@ -381,8 +381,10 @@ Every signal pin of these macros is on the west edge, on M4. The kit ships no
 model of ``fakeram7_128x64``, and its models of the other two OR each write
 into the old word, so we model all three ourselves behind the SRAM wrappers.
 
-The macros have typical-only Liberty. We time them with a 10% derate, so every
-SRAM timing figure here is an estimate (clock-to-output is about 230 ps at SS).
+The macros have typical-only Liberty. We time them with a 10% derate on their
+delays and on their setup and hold checks, at both levels and in both modes,
+so every SRAM timing figure here is an estimate (clock-to-output is about 230
+ps at SS).
 
 For IR drop each macro draws 2.0 mW (128x64) or 3.0 mW (256-word) when active,
 and 0.1 mW in shift. The SRAM wrappers hold the chip enable low while

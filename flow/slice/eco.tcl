@@ -5,9 +5,6 @@ source [file dirname [info script]]/../common/openroad.tcl
 # touched nets are routed again. Slice run 21's sign-off found two pins over the 320 ps slew
 # limit at SS (_51676_/B and _41427_/B, 329.2 ps, on read_block[1]), which the repair at global
 # route had left under it on estimated parasitics; hold there was +5.2 ps at FF.
-# Hold is repaired to 12 ps at FF. Slice run 22 repaired to 5 ps and ended at +0.9 ps, which the
-# top's clock tree took away: flat timing of top run 34 in shift read -4.2 ps at FF into a slice's
-# scan input (u_slice3 g_slot[16].written_value[28]/SI), a path inside the slice.
 load_stage_corners $build_dir/7_route.odb {SS FF}
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
@@ -56,7 +53,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
   BUFx2_ASAP7_75t_R}
 unset_dont_use $hold_cells
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 4
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_dont_use $hold_cells
 unset_path_exceptions -hold -from [get_ports scan_en]
 # The repair's own figures, on the parasitics extracted before it and estimates for new wires

@@ -8,9 +8,12 @@ read_sdc_strict $::env(SDC)
 check_constrained
 
 # CORE SIZE
-# The core is near-square at 53% of (cells + macros) from synthesis. Its height
-# steps by 2.16 um (8 rows, 45 M4 tracks), its width by 0.432 um (8 sites, 9 M5
-# tracks), so rows, tracks and macro pins line up from the die origin.
+# The outline is the one frozen at RTL freeze, 135.216 x 136.080 um, set from the first
+# synthesis at about 53% of (cells + macros) (plan, section Slice). The core keeps it whatever
+# the netlist's area, so the top's floorplan and the slice's abstract keep their size; the
+# utilization that the netlist gives is reported below and held by the floorplan check. Its
+# height is 61 steps of 2.16 um (8 rows, 45 M4 tracks), its width 303 steps of 0.432 um (8
+# sites, 9 M5 tracks), so rows, tracks and macro pins line up from the die origin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -25,13 +28,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.53
 set height_step 2.16
 set width_step 0.432
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
+set core_height [expr {61 * $height_step}]
+set core_width [expr {303 * $width_step}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
