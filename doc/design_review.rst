@@ -467,3 +467,71 @@ fresh review of the plan was needed.
        parasitics, with no clock edit, and the final stage reads it: +4.0 ps
        of hold and -6.7 ps of setup in the flow (top run 34).
      - signoff ``slack`` in func and shift
+
+Review of the request-order and full-cover change
+-------------------------------------------------
+
+The slice's RTL changed after the first full pass (b14c600), and the
+constraints and flow with it (9f38158, 20dea2a). Cases 1 to 5 fail on the
+design before the change; case 6 was found on the change's layout, slice
+run 23, on which top run 35 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With the request credit out, an evicted raw block's eight beats left
+       on ``wr_*`` before its close reached ``meta_req_valid``: the drain
+       followed the close's push into the request queue, not its send.
+     - serious
+     - A drain's beats wait for a write credit and for no close waiting in
+       the request queue.
+     - slice bench: every beat against its block's close, and the phases
+       ``close_held_by_credit`` and ``closes_among_opens``
+   * - 2
+     - A full cover waited one cycle for each answer that arrived, because
+       an answer and a hold shared one payload bus: eight answers after it
+       held its slot update to edge 9 and ``MAX_WAIT`` over 8.
+     - serious
+     - An answer and a hold write their slots from buses of their own; on
+       the same slot the hold wins.
+     - slice bench phase ``full_cover_among_answers``; the 8-cycle assertion
+   * - 3
+     - The shift constraints found the phase 0 gate's copies with a pattern
+       that matches the database's names but none in a netlist read from
+       Verilog, so flat timing and the hand-off netlist timed their
+       registers on ``clk`` in shift.
+     - serious
+     - The copies are found by name with escapes taken out, in both
+       readers; the number found must equal the number that the tree stage
+       wrote.
+     - ``make flat-timing`` in shift (item "phase 0 copies"), its bad case
+       in ``make test-closing-checks``
+   * - 4
+     - The top's tag and data SRAMs had the 10% derate on their delays only,
+       not on their setup and hold checks as the slice's banks have.
+     - moderate
+     - Both top SDCs derate the checks too; flat timing reads them.
+     - signoff ``slack`` at the top
+   * - 5
+     - A path inside a slice reads 4 to 6 ps less hold in the top's clock
+       context than in the slice alone (flat timing -4.2 ps at FF in shift
+       on top run 34, where the slice alone read +0.9 ps).
+     - moderate
+     - Open. The slice's ECO stage repairs hold to 10 ps at FF, but it is
+       not yet in the chain (runs record Slice run 23).
+     - ``make flat-timing`` in shift at FF
+   * - 6
+     - The slice's floorplan sized its core from the netlist's area, so a
+       larger netlist grew the die over the outline frozen at RTL freeze
+       (19,051 um2 against 18,401 um2, slice run 23), and the top with it.
+     - serious
+     - The core is fixed at the frozen outline (20dea2a), not yet laid out
+       past the floorplan stage.
+     - signoff ``goals``; ``make check-floorplan``
