@@ -63,3 +63,15 @@ At 021c657 (the README commit after the release record; documents only since
 4195432), on a clean clone with an empty HOME and nothing beside it: 17 of
 17 steps, top_function 732 s wall time of its lane, slice_function 444 s,
 scan_selftest 156 s.
+
+At 9f38158 (the slice's request-order and full-cover RTL with its bench
+phases, the shift SDC's search for the phase 0 gate's copies, the top's SRAM
+check derate), on a clean clone with an empty HOME, beside the slice's
+detailed route on 12 threads: 17 of 17 steps in 891 s (top_function 891 s
+wall time of its lane, slice_function 461 s, scan_selftest 207 s).
+
+At d640d1f (the slice's floorplan at the frozen outline, slice run 23's
+record and pending rows), on a clean clone with an empty HOME, beside the
+top's ECO stage on 10 threads and a slice ECO trial on 2: 17 of 17 steps in
+856 s (top_function 856 s wall time of its lane, slice_function 433 s,
+scan_selftest 208 s).
