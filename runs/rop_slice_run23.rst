@@ -76,5 +76,7 @@ to split register clock leaves over 58 ps at SS, size cells for setup and
 repair hold to 10 ps at FF, and tried on this run's routed database in a
 scratch folder at 2 threads. Before its routing it read +6.5 ps of setup
 at SS (4 cells resized), +8.9 ps of hold at FF (616 hold buffers) and split
-9 leaves. Its detailed route had not ended when the session's work was
-landed, so its routed figures are not known.
+9 leaves. Its detailed route was stopped after 67 minutes in its first
+pass (80% of the die, 2,124 violations), to free the machine for the top's
+sign-off, so its routed figures are not known and the stage stays outside
+the chain.

@@ -5,7 +5,16 @@ source [file dirname [info script]]/../common/openroad.tcl
 # touched nets are routed again. Slice run 21's sign-off found two pins over the 320 ps slew
 # limit at SS (_51676_/B and _41427_/B, 329.2 ps, on read_block[1]), which the repair at global
 # route had left under it on estimated parasitics; hold there was +5.2 ps at FF.
+# It also splits register clock leaves whose slew is over the goal, and sizes cells for setup.
+# Slice run 23's final layout read -11.9 ps of setup at SS (u_table.g_slot[17].u_payload_gate
+# enable), -8.3 ps of hold at FF and 83.1 ps of clock slew at TT on leaves of the slots' block
+# registers (12 to 14 registers on one BUFx16f), against 60 ps, in its final stage's reports.
+# Hold is repaired to 10 ps at FF, since a path inside a slice read 4 to 6 ps less hold in the
+# top's clock context than in the slice alone (flat timing on top run 34).
 load_stage_corners $build_dir/7_route.odb {SS FF}
+# Wire values for the nets that the repair makes or moves, as in the global route
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 foreach corner {SS FF} {
@@ -49,11 +58,120 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_R]
 repair_design -slew_margin 10
+
+# CLOCK SLEW
+# A buffered register leaf whose slowest clock pin is over the goal at SS has its registers split
+# in two along their longer side: the half further from the buffer takes a copy of it, fed from
+# the same net above and placed at the half's centre, and a buffer that drives registers alone
+# moves to the centre of the other half. On slice run 23 the pins at TT read 6% under SS (83.1
+# against 88.1 ps), so 58 ps at SS stands for the specification's 60 ps at TT with a margin
+# for the routes.
+set split_goal 58.0
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc register_clock_pin {iterm} {
+  return [expr {![$iterm isOutputSignal] && [regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]] &&
+    [[$iterm getMTerm] getName] eq "CLK"}]
+}
+proc centre {group} {
+  set cx 0.0
+  set cy 0.0
+  foreach point $group {
+    set cx [expr {$cx + [lindex $point 1]}]
+    set cy [expr {$cy + [lindex $point 2]}]
+  }
+  return [list [expr {round($cx / [llength $group])}] [expr {round($cy / [llength $group])}]]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver [eco_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} continue
+    lappend sinks $iterm
+    set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {[llength $sinks] >= 4 && $worst > $split_goal} {
+    lappend leaves [list [$net getName] $worst]
+  }
+}
+set splits 0
+foreach leaf_entry $leaves {
+  lassign $leaf_entry leaf_name worst
+  set leaf [$block findNet $leaf_name]
+  set sinks [lmap iterm [$leaf getITerms] {expr {[register_clock_pin $iterm] ? $iterm : [continue]}}]
+  set driver [eco_driver $leaf]
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL"} continue
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - sx sy
+    lappend points [list $iterm $sx $sy]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lrange $points 0 [expr {$half - 1}]]
+  set second [lrange $points $half end]
+  lassign [$driver getLocation] dx dy
+  lassign [centre $first] fx fy
+  lassign [centre $second] sx sy
+  if {abs($fx - $dx) + abs($fy - $dy) > abs($sx - $dx) + abs($sy - $dy)} {
+    set far $first
+    lassign [list $fx $fy] cx cy
+    lassign [list $sx $sy] nx ny
+  } else {
+    set far $second
+    lassign [list $sx $sy] cx cy
+    lassign [list $fx $fy] nx ny
+  }
+  set moved ""
+  if {[llength $sinks] == [llength [$leaf getITerms]] - 1} {
+    $driver setLocation $nx $ny
+    set moved [format ", %s moved to (%.1f, %.1f) um" [$driver getName] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}]]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_split_$splits]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block eco_clock_split_net_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach point $far {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr splits
+  utl::info FLW 715 [format "clock slew %.1f ps at SS on %s (%d registers): %d of them take %s at (%.1f, %.1f) um%s" \
+    $worst $leaf_name [llength $sinks] [llength $far] [$copy getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] $moved]
+}
+utl::info FLW 716 "$splits register leaves split for clock slew"
+
+# SETUP
+# Sizing and threshold alone, so that no new wire looks faster than it will route
+if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering} message]} {
+  utl::warn FLW 717 "setup repair stopped: $message"
+}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   BUFx2_ASAP7_75t_R}
 unset_dont_use $hold_cells
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 4
 set_dont_use $hold_cells
 unset_path_exceptions -hold -from [get_ports scan_en]
 # The repair's own figures, on the parasitics extracted before it and estimates for new wires
