@@ -1,43 +1,46 @@
 Hold and IR results
 ===================
 
-These are the hold and static IR results of Carrollton-ROP on the layouts
-of the release: slice run 22 (its final stage run again at de520d7) and top
-run 34 (4195432), judged by one ``make signoff`` from a clean checkout of
-4195432 (``build/signoff_all``; sign-off folders ``build/signoff/rop_slice``
-and ``build/signoff/rop_top``; record ``runs/release.rst``). The slice is
-signed off. The top is not: its misses (setup, port-register skew, clock
-slew) are listed in the README and in ``signoff/pending``; hold and IR pass.
+These are the hold and static IR results of Carrollton-ROP on slice run 23
+(RTL b14c600, flow 9f38158) and top run 35 (built on slice run 23's views),
+from each level's whole sign-off run (``build/signoff/rop_slice``,
+``build/signoff/rop_top``) and the project's own checks on the same
+databases. Neither level is signed off; the misses are listed in the README
+and in ``signoff/pending``.
 
 Hold
 ----
 
 Hold slack is sign-off's, on parasitics extracted from the final layout, with
-10 ps of hold uncertainty and 5% OCV.
+10 ps of hold uncertainty and 5% OCV. The target, hold met at SS and FF in
+both modes, is not met.
 
 ========= ===== ======== ======== ======== ==============================================================
 Level     Mode  SS (ps)  TT (ps)  FF (ps)  Worst path at FF
 ========= ===== ======== ======== ======== ==============================================================
-slice     func  +26.9    +11.9    +0.9     inside the slice
-slice     shift +26.9    +11.9    +0.9     the same paths as in func
-top       func  +13.1    +9.6     +4.0     ``u_combiner.g_slice[3].pin_strb[21]`` to its entry register
-top       shift +9.6     +9.6     +1.8     ``scan_in[9]`` into ``u_slice0``
+slice     func  +27.6    +8.9     -3.0     ``scan_in[2]`` into ``u_table.g_slot[30].written_value[21]``'s SI
+slice     shift +27.6    +8.9     -3.0     the same path as in func
+top       func  +10.7    +8.0     +4.0     into ``u_input_stage.g_check[1].coverage[7]``
+top       shift -38.2    -52.9    -60.9    ``u_input_stage.g_entry[0].data_n[9]`` into ``u_apb_regs.state[0]``'s SI
 ========= ===== ======== ======== ======== ==============================================================
 
 Hold buffers, as counted by ``make check-cells`` (cells named ``hold<N>``
 that the flow's hold repair inserted), take 5.45% of the slice's cell area
-(4,244 cells, 433.1 um2) and 5.19% of the top's own cell area (3,144 cells,
-320.9 um2), against 8%. The top's share rose from 4.05% (run 31) with the
-touch-up ECO's repair after the trim's clock edits (record Top run 34).
+(4,408 cells, 449.6 um2) and 5.47% of the top's own cell area (3,347 cells,
+341.7 um2), against 8%.
 
-Flat timing on both netlists (``make flat-timing``, the same run) is the
-check of the slice views against the slice's own layout. In func it agrees
-with sign-off on the views: setup -6.7 ps at SS, hold +13.1 ps at SS and
-+2.0 ps at FF (sign-off: -6.7, +13.1 and +4.0 ps); across the slice boundary
-the worst hold is +9.0 ps at FF. In shift it fails on its reading of the
-constraints (a pending row), and reads -4.2 ps of hold at FF into
-``u_slice3``'s ``g_slot[16].written_value[28]`` scan input, which sign-off on
-the views does not see.
+Flat timing on both netlists (``make flat-timing``, extracted parasitics for
+every slice copy, ``build/checks/flat``) reads hold at the cells of both
+levels at once, with the shift constraints' 2 copies of the phase 0 gate
+found, as many as the tree stage made. It does not meet the target:
+
+- func: +10.7 ps at SS; -0.2 ps at FF, from the top into ``u_slice2``'s
+  ``a_data[66]`` register.
+- shift: -38.2 ps at SS and -60.9 ps at FF at ``u_apb_regs.state[0]``'s
+  scan input from ``u_input_stage.g_entry[0].data_n[9]``, both on
+  ``shift_top``, whose capture clock comes 142 ps after the launch at FF;
+  into the slices' scan inputs from the ``scan_in`` ports, -5.9 ps at FF
+  (``u_slice0``'s ``g_slot[2].written_value[17]``).
 
 IR drop
 -------
@@ -48,25 +51,24 @@ workload run (``test=workload,seed=1``), with the supplies at their pins.
 ========= ==== ========= ========== ========
 Level     Rail Drop      Limit      Power
 ========= ==== ========= ========== ========
-slice     VDD  0.233%    0.4%       50.47 mW
-slice     VSS  0.244%    0.4%       50.47 mW
-top       both 1.178%    2.0%       232.11 mW
+slice     VDD  0.224%    0.4%       50.53 mW
+slice     VSS  0.226%    0.4%       50.53 mW
+top       VDD  1.116%    2.0%       \-
+top       VSS  1.161%    2.0%       \-
 ========= ==== ========= ========== ========
 
-The slice's figures are from its sign-off at slice run 22 (unchanged in the
-release run); the top's is sign-off's worst rail in the release run (run 31
-read 1.175% VDD and 1.178% VSS). The worst points are a clock buffer of the slice's tile buffer
-(``clkbuf_0_u_tile_buffer.t1_clk``) and the top's tag SRAM
-(``u_meta_cache.u_tag_sram``).
+The figures are each level's sign-off on slice run 23 and top run 35.
+The top's drops are the worst of each rail in its IR check's log (7.81 and
+8.13 mV); its power was not read for this table.
 
 Both modes at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ir-shift`` judges each workload at 1.25 times its own power, each level
-and the levels added, on the same layouts. The table is from top run 31; the
-release run's ``make ir-shift`` on run 34 passes with the same shares in func
-(slice 0.234% VDD and 0.248% VSS, top 1.462% and 1.468%, the levels added
-1.462% and 1.468%). The functional activity is the
+and the levels added. It was not run on slice run 23 and top run 35; the
+table is from top run 31 with slice run 22, and the release's run on top run
+34 gave the same shares in func (slice 0.234% VDD and 0.248% VSS, top 1.462%
+and 1.468%, the levels added 1.462% and 1.468%). The functional activity is the
 bench's workload run on the final netlists (``make sim-workload``, the top
 netlist with four copies of the slice netlist), the shift activity that of
 ``make sim-scan``. Every run annotated 100% of the pins. The top's own drop

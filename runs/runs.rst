@@ -99,6 +99,15 @@ top       33    b84967f         detail route -56.1     -5,091.4  -10.5     \-   
 top       33    b84967f         trim, final  -15.7     -45.3     +4.0      \-         0     \-       rop_top_run33
 top       34    4195432         trim         -27.6     -111.0    -7.7      \-         0     \-       rop_top_run34
 top       34    4195432         touch, final -6.7      -6.7      +4.0      \-         0     \-       rop_top_run34
+slice     23    b14c600         placement    +7.0      0         +8.9      \-         \-    10,181   rop_slice_run23
+slice     23    b14c600         clock tree   +9.5      0         -2.3      \-         \-    10,979   rop_slice_run23
+slice     23    b14c600         global route -27.0     -306.3    +4.4      0          \-    11,192   rop_slice_run23
+slice     23    b14c600         final        -11.9     -11.9     -8.3      \-         0     \-       rop_slice_run23
+top       35    9f38158         clock tree   -0.4      -0.5      -22.8     \-         \-    \-       rop_top_run35
+top       35    9f38158         global route -15.5     -31.6     +9.5      0          \-    \-       rop_top_run35
+top       35    9f38158         detail route -54.4     -2,260.2  -14.8     \-         0     \-       rop_top_run35
+top       35    9f38158         trim         -5.3      -17.3     +5.2      \-         0     \-       rop_top_run35
+top       35    9f38158         touch, final +3.1      0         +5.2      \-         0     \-       rop_top_run35
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -278,3 +287,12 @@ layout: one ``make signoff`` from a clean checkout of 4195432 gives
 port-register skew 74.5 ps, clock slew 74.7 ps, and the ``record`` item on
 run 25's recorded figures), with every own check but flat timing passing
 (``release``).
+
+Slice run 23 and top run 35 lay out the slice's request-order and
+full-cover RTL (b14c600) with the flow of 9f38158 from empty build folders,
+after the machine that held the release's databases was replaced: ``make
+final-slice THREADS=12``, then ``make top THREADS=10`` on slice run 23's
+views. The slice's core grew with its netlist past the frozen outline
+(20dea2a fixes it), and slice run 23 fails sign-off on setup, hold, clock
+slew and die area (``rop_slice_run23``); top run 35 is built on it
+(``rop_top_run35``).

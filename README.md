@@ -9,72 +9,104 @@ at 1.0 GHz (SS, 0.63 V, 100 C) as four identical color slices (`rop_slice`,
 hardened once, placed four times) under a top (`rop_top`), with 35 SRAMs, and
 is signed off in functional mode and in staggered scan shift.
 
-![rop_top, final layout](runs/rop_top_run34.png)
+![rop_top, final layout](runs/rop_top_run35.png)
 
-The top's final layout (top run 34): the four slices in one row along the
+The top's final layout (top run 35): the four slices in one row along the
 north edge, the top's logic in the band below them, and the metadata cache's
 three SRAMs at the bottom of the spine.
 
 ## Status
 
-Release v1.0 is the commit tagged `v1.0`. Its design and flow files are
-those of 4195432, where one `make signoff` ran from a clean checkout
-(`build/signoff_all`, record `runs/release.rst`); the commits after it
-change only documents, run records and `signoff/pending`.
+Neither level is signed off. The RTL on main (slice RTL of b14c600) sends a
+block's close on the request channel before any of its beats, and lets a
+full cover update its slot in the cycle of an answer. It was laid out once:
+slice run 23 (`make final-slice THREADS=12`) and top run 35 on its views
+(`make top THREADS=10`), both with the flow files of 9f38158, and each
+level's sign-off ran with `--record` (`build/signoff/rop_slice`,
+`build/signoff/rop_top`).
 
-- The slice is **signed off**: `SIGNOFF PASS rop_slice` in that run (slice
-  run 22).
-- The top is **not signed off**: `SIGNOFF FAIL rop_top` (26 passed; open: slack, clocks; failed: record, whose recorded figures are still run 25's). Hold passes in both modes at
-  every corner, and so do data slew, capacitance, DRC, LVS and IR. Three
-  items fail, each a row of `signoff/pending` with its cause:
-  - setup in func at SS: -6.7 ps at one endpoint, the combiner's slice 0
-    FIFO count into its entry gate's enable;
-  - port-register skew: 74.5 ps at SS (245 of 675 registers) and 55.0 ps at TT (19) against 50 ps, all of them the
-    combiner's output registers, whose setup from the entries needs the late
-    clock;
-  - clock slew at TT: 74.7 ps (4 of 8,129 clock pins) against 60 ps, on clock nets whose
-    registers stand in a line.
-- Flat timing (`make flat-timing`) fails in shift on its reading of the
-  constraints (a pending row); in func it agrees with sign-off.
-- Sign-off's `record` item fails at the top: `runs/signoff.csv` still holds
-  top run 25's figures (cell area, setup, hold, wire length), and no
-  `--record` run was made on run 34.
+- Slice, `SIGNOFF FAIL rop_slice` (25 passed; failed: slack, clocks,
+  goals):
+  - setup -11.9 ps at SS, 3 endpoints, a slot's payload gate enable, which
+    the full cover's hold now reaches in the cycle of an answer;
+  - hold -3.0 ps at FF in func and shift, 1 endpoint (`scan_in[2]` into a
+    slot's scan input), so the hold target is not met;
+  - clock slew 83.1 ps at TT against 60 ps, 24 pins on leaves of the
+    slots' block registers;
+  - die area 19,051 um2 against the frozen outline's 18,401 um2: the
+    floorplan sized the core from the netlist's area.
+- Top, top run 35 on slice run 23's views, `SIGNOFF FAIL rop_top` (25 passed; failed: slack,
+  clocks, levels, goals; levels fails on the slice's own verdict):
+  - hold in shift: -38.2 ps at SS, -52.9 ps at TT and -60.9 ps at FF,
+    `u_input_stage.g_entry[0].data_n[9]` into `u_apb_regs.state[0]`'s scan
+    input, so the hold target is not met; flat timing reads the same;
+  - setup passes in both modes (the flow's final reading +3.1 ps at SS);
+    electrical, DRC, LVS, IR, power, macros and crossings pass;
+  - port-register skew 62.8 ps at SS against 50 ps (59 of 675, the
+    metadata cache's read data registers, early); TT and FF pass;
+  - clock slew 78.9 ps at TT against 60 ps (6 of 8,129 pins, a leaf of the
+    metadata cache's dirty bits);
+  - its die is 593.46 x 296.73 um, sized from the slice's grown outline.
+- Flat timing (`make flat-timing`) now times the registers behind the
+  phase 0 gate's copies on `shift_top` in shift (2 found, 2 made). It fails:
+  hold -0.2 ps at FF in func (into `u_slice2`), and in shift the path above
+  and -5.9 ps at FF from the `scan_in` ports into the slices' scan inputs.
+- `make sim-scan` passes on both final netlists (the slice's 16 chains; the
+  top with four slices, 72 chains of 634 to 1,015 flops; shift, capture and
+  shift), and `make check-cells` and `make check-floorplan` pass.
+- Every miss has a row in `signoff/pending` with its figure, run and
+  cause.
+- The flow after these runs is not laid out to the end: 20dea2a fixes the
+  slice's core at the frozen outline (checked through the floorplan stage,
+  55.0% utilization), and 25c1bf3 extends the slice's ECO stage (clock leaf
+  splits, setup sizing, hold to 10 ps), which stays outside the chain; its
+  trial on slice run 23 was stopped in its detailed route. Both levels need
+  to be laid out again.
+- The last release, `v1.0` (7627965), has the slice signed off (slice run
+  22) and the top not, on RTL that has both faults named above.
 
 ## Targets and results
 
-Every figure is from the `make signoff` run at 4195432 (slice run 22, top
-run 34) unless it names another run.
+Every figure is from slice run 23 and top run 35, their sign-off runs and
+the own checks on them, unless it names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | slice +15.0 ps; top -6.7 ps in func at SS (1 of 17,887 endpoints), shift passes |
-| Hold | met at SS, TT and FF in both modes | slice +0.9 ps at FF; top +4.0 ps in func and +1.8 ps in shift, at FF (by corner in `doc/results.rst`) |
-| Hold buffers | under 8% of cell area | slice 5.45%, top 5.19% of its own cells (`make check-cells`) |
-| Clock slew | 60 ps at TT | slice passes; top 74.7 ps (4 of 8,129 clock pins) |
-| Port-register skew | 50 ps from the mean at every corner | slice passes; top 74.5 ps at SS (245 of 675), 55.0 ps at TT (19), FF passes (64.7 ps at SS on run 33) |
+| Setup | met at SS, 5% OCV, 30 ps | slice -11.9 ps in func at SS (3 of 21,014 endpoints); top passes in both modes |
+| Hold | met at SS, TT and FF in both modes | **not met**: slice -3.0 ps at FF in both modes; top -60.9 ps at FF in shift (-38.2 at SS), func passes; flat timing -60.9 ps in shift and -0.2 ps in func at FF (`doc/results.rst`) |
+| Hold buffers | under 8% of cell area | slice 5.45%, top 5.47% of its own cells (`make check-cells`) |
+| Clock slew | 60 ps at TT | slice 83.1 ps (24 of 10,155 clock pins); top 78.9 ps (6 of 8,129 clock pins) |
+| Port-register skew | 50 ps from the mean at every corner | slice passes (30.0 ps at SS); top 62.8 ps at SS (59 of 675, the metadata cache's read data registers), TT and FF pass |
 | Data slew | the kit's 320 ps | both levels pass, capacitance too |
-| `scan_en` delay | the tester's 2 ns stop around a change | 1,049.6 ps at SS to the last of 49,270 SE pins against the tree's 1.5 ns budget (`make flat-timing`) |
-| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.244%, top 1.178% (232.1 mW); `make ir-shift` at 1.25 times the functional workload (the higher): slice 0.248%, top 1.468%, both levels added 1.468% |
+| `scan_en` delay | the tester's 2 ns stop around a change | 1,170.1 ps at SS to the last of 49,270 SE pins against the tree's 1.5 ns budget (`make flat-timing`) |
+| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.226% (50.53 mW), top 1.161% (8.13 mV on VSS, the IR check's log); `make ir-shift` was not run on these layouts (on the release's: slice 0.248%, top 1.468%) |
 | DRC | the kit's deck, no marker | both levels pass |
-| Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 44,697, top 23,033 of its own, sign-off's synthesized count (`size` passes at both levels); the plan's table gives 40,721 and 23,014 from the flow's synthesis report at 28a27cb; the difference was not traced |
-| Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle, also in the gate-level workload run |
+| Outline | frozen at RTL freeze: slice 18,401 um2, top 170,062 um2 | slice 19,051 um2, top 176,098 um2: both over (`signoff/pending`) |
+| Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 48,671 (sign-off's synthesized count), top 23,033 of its own (the flow's synthesis report); `size` passes at both levels |
+| Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run, also in the gate-level run |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
-| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels |
-| CI | about 20 minutes | 17 of 17 steps in 804 s on a clean clone with an empty HOME (`runs/ci.rst`) |
+| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%; lines 99.8%, branches 98.9%) |
+| CI | about 20 minutes | 17 of 17 steps in 856 s on a clean clone with an empty HOME at d640d1f (`runs/ci.rst`) |
 
 ## Open
 
-- Top port registers: the combiner's output registers come about 70 ps after
-  the mean of all registers at SS; their setup from the entries needs the
-  late clock and their hold to the ports leaves no room to take them earlier,
-  so the fix lies in the combiner's output path (RTL or placement), not in
-  the tree.
-- Top setup: the combiner's FIFO count into its entry gates' enables, whose
-  clock pins come about 465 ps ahead of the count register.
-- Top clock slew: clock nets whose registers stand in a line over 60 to
-  120 um still read over 60 ps at TT after the trim splits them.
-- Flat timing in shift reads the registers behind the tree builder's copies
-  of the phase 0 gate on `clk`, where sign-off times them on `shift_top`.
+- Lay both levels out again: the slice with its core at the frozen outline
+  (20dea2a), then the top on its views.
+- Slice: the payload gate enable's setup (the full cover's hold now reaches
+  it in the cycle of an answer), hold on extracted parasitics and the block
+  registers' clock leaves. The ECO stage that splits such leaves, sizes for
+  setup and repairs hold to 10 ps is outside the chain; its trial on slice
+  run 23 was stopped in its detailed route.
+- Hold inside a slice in the top's clock context: the slice's own flow does
+  not leave the 4 to 6 ps that it loses there.
+- Top hold in shift into `u_apb_regs.state[0]`'s scan input: the flow's
+  shift list on the ECO's database reported no endpoint under 8 ps at SS,
+  and the trim and touch-up stages after it repair hold only in func, where
+  that path between `clk` and the APB clock is not timed for hold.
+- Hold from the `scan_in` ports into the slices' scan inputs at FF (flat
+  timing, -5.9 ps), which sign-off on the slice views does not see.
+- `make ir-shift` and `make sim-workload` were not run on slice run 23 and
+  top run 35.
 
 ## Test command
 
@@ -96,12 +128,10 @@ the hand-off views (`make handoff`) and checks the pin order, then runs
 check-floorplan`, `check-cells`, `sim-reset4`, `sim-scan`, `flat-timing`,
 `sim-workload`, `ir-shift`). Only `SIGNOFF PASS` at both levels passes it.
 Each stage is kept and rerun only when its inputs' content changes. From
-nothing, the slice took about 2 hours to its final stage at 12 threads
-(slice run 22), and the top's stages from the clock tree to GDS took about
-95 minutes at 8 threads (the stage logs of runs 33 and 34; synthesis to
-placement come before them). With the stages kept, the run at 4195432 took
-1 hour 39 minutes (the top's sign-off 4,178 s beside the own checks;
-`runs/release.rst`).
+nothing, the slice took 2 hours 7 minutes to its final stage at 12 threads
+(slice run 23, 103 minutes of it in detailed routing), and the top 1 hour 58
+minutes from the slice's views to GDS at 10 threads (top run 35). The slice's
+whole sign-off took 36 minutes at `-j 3` and the top's 77 minutes at `-j 8` (4,594 s to its last check).
 
 The stages can be run one by one (`make place-slice`, `make grt-slice`, `make
 final-slice`, `make place-top`, `make groute-top`, `make route-top`, `make
