@@ -82,8 +82,8 @@ the own checks on them, unless it names another run.
 | IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.226% (50.53 mW), top 1.161% (8.13 mV on VSS, the IR check's log); `make ir-shift` was not run on these layouts (on the release's: slice 0.248%, top 1.468%) |
 | DRC | the kit's deck, no marker | both levels pass |
 | Outline | frozen at RTL freeze: slice 18,401 um2, top 170,062 um2 | slice 19,051 um2, top 176,098 um2: both over (`signoff/pending`) |
-| Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 48,671 (sign-off's synthesized count), top 23,033 of its own (the flow's synthesis report); `size` passes at both levels |
-| Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run, also in the gate-level run |
+| Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 48,671 (sign-off's synthesized count), top 23,033 of its own (sign-off's synthesized count); `size` passes at both levels |
+| Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run (`make sim-workload`) was not run on these layouts |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%; lines 99.8%, branches 98.9%) |
 | CI | about 20 minutes | 17 of 17 steps in 856 s on a clean clone with an empty HOME at d640d1f (`runs/ci.rst`) |
