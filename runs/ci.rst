@@ -75,3 +75,8 @@ record and pending rows), on a clean clone with an empty HOME, beside the
 top's ECO stage on 10 threads and a slice ECO trial on 2: 17 of 17 steps in
 856 s (top_function 856 s wall time of its lane, slice_function 433 s,
 scan_selftest 208 s).
+
+At c97dd8c (the records of slice run 23 and top run 35, the slice ECO script
+outside the chain, the pending rows), on a clean clone with an empty HOME and
+nothing beside it: 17 of 17 steps in 759 s (top_function 759 s wall time of
+its lane, slice_function 372 s, scan_selftest 152 s).

@@ -86,7 +86,7 @@ the own checks on them, unless it names another run.
 | Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run (`make sim-workload`) was not run on these layouts |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%; lines 99.8%, branches 98.9%) |
-| CI | about 20 minutes | 17 of 17 steps in 856 s on a clean clone with an empty HOME at d640d1f (`runs/ci.rst`) |
+| CI | about 20 minutes | 17 of 17 steps in 759 s on a clean clone with an empty HOME at c97dd8c (`runs/ci.rst`) |
 
 ## Open
 
