@@ -132,7 +132,7 @@ $(SLICE)/6_cts.odb: $(SLICE)/6_cts.key
 	@head -20 $(SLICE)/reports/cts_repair_summary.txt; cat $(SLICE)/reports/cts_repair_cells.txt
 
 $(SLICE)/7_1_global_route.key: $(SLICE)/6_cts.odb FORCE
-	@$(STAGE_KEY) $@ $< flow/slice/global_route.tcl $(OPENROAD_COMMON) $(SLICE_SDC) \
+	@$(STAGE_KEY) $@ $< flow/slice/global_route.tcl flow/slice/clock_split.tcl $(OPENROAD_COMMON) $(SLICE_SDC) \
 	  -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/7_1_global_route.odb: $(SLICE)/7_1_global_route.key
 	$(call run_stage,7_1_global_route,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) \
@@ -145,22 +145,21 @@ $(SLICE)/7_route.odb: $(SLICE)/7_route.key
 	$(call run_stage,7_route,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/route.tcl)
 
 # ECO on the routed slice: parasitics extracted in a session of their own, then one round of
-# slew and hold repair with only the touched nets routed again. It stands beside the flow and
-# is not yet part of it: its first run was stopped unfinished, so the final stage fills the
-# detailed route's database.
+# register clock leaf splits, slew, setup and hold repair with only the touched nets routed
+# again. The final stage fills the ECO's database.
 eco-slice: $(SLICE)/7_2_eco.odb
 $(SLICE)/7_route.spef: $(SLICE)/7_route.key $(SLICE)/7_route.odb flow/slice/extract.tcl
 	$(call run_stage,7_extract,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/extract.tcl)
 $(SLICE)/7_2_eco.key: $(SLICE)/7_route.odb $(SLICE)/7_route.spef FORCE
-	@$(STAGE_KEY) $@ $< $(SLICE)/7_route.key flow/slice/eco.tcl $(SLICE_SDC) $(OPENROAD_COMMON) \
+	@$(STAGE_KEY) $@ $< $(SLICE)/7_route.key flow/slice/eco.tcl flow/slice/clock_split.tcl $(SLICE_SDC) $(OPENROAD_COMMON) \
 	  -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/7_2_eco.odb: $(SLICE)/7_2_eco.key
 	$(call run_stage,7_2_eco,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) $(OPENROAD) flow/slice/eco.tcl)
 	@cat $(SLICE)/reports/eco_before.txt $(SLICE)/reports/eco_cells.txt
 
 # Fill, then the database, DEF, netlist and parasitics
-$(SLICE)/8_final.key: $(SLICE)/7_route.odb FORCE
-	@$(STAGE_KEY) $@ $< flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
+$(SLICE)/8_final.key: $(SLICE)/7_2_eco.odb FORCE
+	@$(STAGE_KEY) $@ $< $(SLICE)/7_2_eco.key flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/8_final.odb: $(SLICE)/8_final.key
 	$(call run_stage,8_final,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/final.tcl)
 

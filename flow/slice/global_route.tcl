@@ -24,9 +24,24 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# CLOCK SLEW
+# Register leaves are split here, ahead of the hold repair that counts their clocks
+# (clock_split.tcl). The goal at SS is 50 ps: on slice run 23 the worst pins read 6% less at TT
+# than at SS, and the rest stands for the routes' difference from this estimate. The placement's
+# estimate read 26.3 ps at SS at u_table.block[468]_reg/CLK on run 23, where sign-off read 83.1 ps
+# at TT; this estimate from the global routes read up to 126.8 ps on such leaves.
+source [file dirname [info script]]/clock_split.tcl
+global_route -start_incremental
+split_register_leaves 50.0 clock_split
+# The splits edit the database directly, so the estimator starts again from the placement
+estimate_parasitics -placement
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_split.rpt
+estimate_parasitics -global_routing
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_R]
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 # As after the tree: delay cells for hold, none on scan_en.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   BUFx2_ASAP7_75t_R}
@@ -41,12 +56,14 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 
 # HOLD ON THE NEW ROUTES
 # Legalizing the hold buffers moves flops, and their rerouted clock leaves cost
-# some scan paths up to 9 ps, so hold is repaired again here. The 9 ps margin
-# covers 2 to 3 ps lost in detailed routing and 4 to 6 ps in flat timing at the top.
+# some scan paths up to 9 ps, so hold is repaired again here. On slice run 23 a margin of
+# 9 ps left +4.4 ps here, -8.3 ps in the final stage's extracted reading at FF and -3.0 ps
+# at sign-off (scan_in into a slot's scan input), and flat timing at the top reads such
+# paths 3 to 6 ps worse than the slice alone. The 20 ps margin covers both.
 estimate_parasitics -global_routing
 unset_dont_use $hold_cells
 set_false_path -hold -from [get_ports scan_en]
-repair_timing -hold -hold_margin 9 -max_buffer_percent 25
+repair_timing -hold -hold_margin 20 -max_buffer_percent 25
 set_dont_use $hold_cells
 unset_path_exceptions -hold -from [get_ports scan_en]
 global_route -start_incremental
@@ -62,6 +79,17 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_slew.rpt
+
+# SETUP AFTER THE HOLD BUFFERS
+# On slice run 23 the hold and slew passes above took setup from the first repair's result to
+# -27.0 ps at SS (TNS -306.3 ps), and the final layout kept -11.9 ps at a slot's payload gate
+# enable. Setup is repaired once more without removing buffers, so that the hold buffers stay.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_setup.rpt
 check_placement -verbose
 
 # ANTENNAS
