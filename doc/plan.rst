@@ -279,9 +279,16 @@ wants them late, and their hold to the ports wants them no earlier (record
 Top run 33). Any clock edit in the trim is chosen on parasitics extracted
 before it, so a touch-up ECO follows it on the trim's own extracted
 parasitics (hold, setup by sizing, hold again, no clock edit; record Top run
-34), and the final stage swaps thresholds on the touch-up's layout. The
-stages after detailed routing are thus: first ECO, shift hold list, trim,
-touch-up, final (threshold swap and fill kept), GDS.
+34). The repairs before it read the flow's constraints, in which the APB
+registers take a clock from ``pclk``; in shift they take the phase 0 clock
+through the APB clock mux. So a shift hold ECO follows the touch-up: the
+layout at FF alone with the shift constraints, hold repaired with delay cells
+(record Top run 35). The flow's sessions with the shift constraints leave
+``scan_en`` free, since OpenSTA passes no edge through a clock gate whose SE is
+held at 1 and would leave the registers behind it untimed. The final stage
+swaps thresholds on the shift hold ECO's layout. The stages after detailed
+routing are thus: first ECO, shift hold list, trim, touch-up, shift hold,
+final (threshold swap and fill kept), GDS.
 
 Every slice port is registered within a few microns of its pin on both sides
 of the boundary, and flow control across it uses credits, so no combinational

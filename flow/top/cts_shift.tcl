@@ -13,6 +13,7 @@ set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict constraints/rop_top_shift.sdc
+shift_scan_enable_free
 set_propagated_clock [all_clocks]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells

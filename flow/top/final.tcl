@@ -9,18 +9,18 @@ set hold_guard 15.0
 set slvt_cap 0.10
 set rounds 8
 
-load_top_corners $top_build/9_2_touch.odb
+load_top_corners $top_build/9_3_shift.odb
 
 # Parasitics ahead of the constraints, so that the port budgets count from the routed mean clock
 # arrival as in sign-off, and again after them for the constraints' loads
 foreach corner {SS FF} {
-  read_spef -corner $corner $top_build/9_2_touch.spef
+  read_spef -corner $corner $top_build/9_3_shift.spef
 }
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
-  read_spef -corner $corner $top_build/9_2_touch.spef
+  read_spef -corner $corner $top_build/9_3_shift.spef
 }
 report_top_stage vt_before
 

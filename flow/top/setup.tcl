@@ -283,3 +283,17 @@ proc pin_register_cells {bterm} {
   }
   return {}
 }
+
+# SCAN ENABLE IN THE FLOW'S SHIFT SESSIONS
+# The shift constraints hold scan_en at 1, as sign-off's shift mode does. OpenSTA then passes no
+# rising edge through a clock gate whose SE is held at 1, so every register behind one is
+# untimed in the flow's own sessions, though sign-off times it: on top run 35 the shift list saw
+# nothing under 8 ps at SS, while sign-off read -38.2 ps at SS from
+# u_input_stage.g_entry[0].data_n[9] (behind such a gate) into u_apb_regs.state[0]/SI. The flow's
+# shift sessions therefore leave scan_en free after the constraints are read. Its own paths into
+# the SE pins get no hold buffers, as in the functional repair: it changes only with whole
+# tester cycles to settle, and sign-off times it held.
+proc shift_scan_enable_free {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}

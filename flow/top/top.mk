@@ -160,8 +160,19 @@ $(TOP)/9_2_touch.odb: $(TOP)/9_2_touch.key
 	@head -2 $(TOP)/reports/touch_repaired.rpt
 $(TOP)/9_2_touch.spef: $(TOP)/9_2_touch.odb flow/top/extract.tcl
 	$(call run_stage,9_2_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_2_touch $(OPENROAD) flow/top/extract.tcl)
-$(TOP)/9_final.key: $(TOP)/9_2_touch.odb $(TOP)/9_2_touch.spef FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_2_touch.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
+
+# Shift hold ECO on the touched-up top: the layout at FF alone with the shift constraints, hold
+# repaired with delay cells and only the touched nets routed again
+$(TOP)/9_3_shift.key: $(TOP)/9_2_touch.odb $(TOP)/9_2_touch.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_2_touch.key flow/top/shift_hold.tcl flow/top/eco_route.tcl $(TOP_COMMON) \
+	  constraints/rop_top_shift.sdc -- "$(OPENROAD_VERSION)"
+$(TOP)/9_3_shift.odb: $(TOP)/9_3_shift.key
+	$(call run_stage,9_3_shift,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/shift_hold.tcl)
+	@grep -h "worst slack" $(TOP)/reports/shift_hold_repaired.rpt
+$(TOP)/9_3_shift.spef: $(TOP)/9_3_shift.odb flow/top/extract.tcl
+	$(call run_stage,9_3_extract,$(TOP),env $(TOP_ENV) EXTRACT_STAGE=9_3_shift $(OPENROAD) flow/top/extract.tcl)
+$(TOP)/9_final.key: $(TOP)/9_3_shift.odb $(TOP)/9_3_shift.spef FORCE
+	@$(STAGE_KEY) $@ $(TOP)/9_3_shift.key flow/top/final.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  -- "$(OPENROAD_VERSION)"
 $(TOP)/9_final.odb: $(TOP)/9_final.key
 	$(call run_stage,9_final,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/final.tcl)

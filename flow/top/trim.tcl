@@ -651,10 +651,29 @@ foreach leaf_name $register_nets {
   # A buffer that drives registers alone moves to the centre of the half it keeps: split on
   # top run 34's first trial, a leaf whose buffer stood 75 um from its four remaining registers
   # still read 76.1 ps at TT
+  # A buffer with other loads (a tree builder's dummy load, a buffer of the level below) stays,
+  # and the near half takes a copy of its own at its centre too: on top run 35 a leaf split so
+  # (clknet_leaf_188_top_clk_regs, 124.5 ps at SS) kept its near half on the far buffer and read
+  # 78.9 ps at TT at u_meta_cache.dirty[1][201]
   set moved ""
   if {[llength $sinks] == [llength [$leaf getITerms]] - 1} {
     $driver setLocation $nx $ny
     set moved [format ", %s moved to (%.1f, %.1f) um" [$driver getName] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}]]
+  } else {
+    set near [expr {$far eq $first ? $second : $first}]
+    set near_copy [odb::dbInst_create $block [$driver getMaster] trim_clock_near_$splits]
+    $near_copy setLocation $nx $ny
+    $near_copy setPlacementStatus PLACED
+    set near_net [odb::dbNet_create $block trim_clock_near_net_$splits]
+    $near_net setSigType CLOCK
+    [$near_copy findITerm A] connect $parent
+    [$near_copy findITerm Y] connect $near_net
+    foreach point $near {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $near_net
+    }
+    set moved [format ", %d take %s at (%.1f, %.1f) um" [llength $near] [$near_copy getName] [expr {$nx / 1000.0}] [expr {$ny / 1000.0}]]
   }
   set copy [odb::dbInst_create $block [$driver getMaster] trim_clock_split_$splits]
   $copy setLocation $cx $cy
@@ -710,6 +729,52 @@ foreach {gate_name slack} $gate_misses {
     $slack $gate_name [expr {$after_ss - $before_ss}] [expr {$after_ff - $before_ff}] [llength $below]]
 }
 trim_note "$gate_delays clock gates delayed for setup at their enables"
+
+# 1g. Port registers still early behind a clock gate with no leaf of its gating around them (1b)
+# take a buffer at the gate's clock pin, where every port register below it then lies within the
+# specification's 50 ps of the mean and the guards of 1f hold. On top run 35 the metadata
+# cache's read data registers stood 60 to 61.4 ps ahead of the mean at SS behind the second copy
+# of the phase 0 gate, which 1a could only move earlier, and sign-off read 62.8 ps of port skew.
+# The shift is estimated as in 1f, a BUFx4's delay into one pin.
+set early_delays 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set out [[$gate findITerm GCLK] getNet]
+  if {$out eq "NULL"} continue
+  set below [flops_below $out]
+  set port_flops [lmap flop $below {expr {[dict exists $ports [$flop getName]] ? $flop : [continue]}}]
+  if {![llength $port_flops]} continue
+  set earliest 0.0
+  set after 0.0
+  foreach flop $port_flops {
+    lassign [deviation $flop] ss ff
+    set earliest [expr {min($earliest, $ss, $ff)}]
+    set after [expr {max($after, abs($ss + $delay_ss), abs($ff + $delay_ff))}]
+  }
+  if {$earliest >= -50.0} continue
+  if {$after > 45.0} {
+    trim_note [format "gate %s: port registers from %.1f ps from the mean, one BUFx4 at its clock leaves one %.1f ps from it" \
+      [$gate getName] $earliest $after]
+    continue
+  }
+  set slacks [flop_slacks $below]
+  lassign $slacks d_setup d_hold q_setup q_hold
+  set enable_hold [pin_slack [sta_pin [$gate findITerm ENA]] min]
+  if {$q_setup - $delay_ss < $setup_guard || $d_hold - $delay_ff < 0.0 || $enable_hold - $delay_ff < $hold_guard} {
+    trim_note [format "gate %s: port registers from %.1f ps from the mean, no delay at its clock (%d registers below, slacks %.1f/%.1f/%.1f/%.1f, enable hold %.1f)" \
+      [$gate getName] $earliest [llength $below] {*}$slacks $enable_hold]
+    continue
+  }
+  set pin [sta_pin [$gate findITerm CLK]]
+  lassign [mids $pin] before_ss before_ff
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name trim_port_delay_$early_delays -net_name trim_port_delay_net_$early_delays
+  lassign [mids $pin] after_ss after_ff
+  incr early_delays
+  trim_note [format "gate %s: port registers from %.1f ps from the mean, a BUFx4 at its clock, %.1f ps later at SS and %.1f ps at FF estimated (%d registers below, %d on ports)" \
+    [$gate getName] $earliest [expr {$after_ss - $before_ss}] [expr {$after_ff - $before_ff}] [llength $below] [llength $port_flops]]
+}
+trim_note "$early_delays clock gates delayed for early port registers"
 
 # Sizes for the slew repair below
 set db [ord::get_db]

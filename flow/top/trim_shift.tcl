@@ -21,6 +21,7 @@ read_db [require_file $top_build/$::env(TRIM_FROM).odb]
 read_spef [require_file $top_build/$::env(TRIM_FROM).spef]
 set ::clock_tree_built 1
 read_sdc_strict constraints/rop_top_shift.sdc
+shift_scan_enable_free
 set_propagated_clock [all_clocks]
 read_spef $top_build/$::env(TRIM_FROM).spef
 
