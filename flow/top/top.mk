@@ -17,7 +17,7 @@ TOP_VIEWS = $(SLICE_VIEWS)/rop_slice.lef $(addprefix $(SLICE_VIEWS)/rop_slice_,S
 TOP_ENV = DESIGN=rop_top BUILD_DIR=$(TOP) MACROS="$(TOP_MACROS)" SLICE_VIEWS=$(SLICE_VIEWS) SDC=$(TOP_SDC)
 
 .PHONY: top synth-top floorplan-top pdn-top scan-top place-top ir-floorplan slice-views \
-  test-top-checks cts-top groute-top route-top eco-top trim-top touch-top final-top gds-top
+  test-top-checks cts-top groute-top route-top eco-top trim-top touch-top shift-hold-top final-top gds-top
 
 top: gds-top $(TOP)/reports/final.png ir-floorplan
 synth-top: $(TOP)/1_synth.v
@@ -32,6 +32,7 @@ route-top: $(TOP)/8_route.odb
 eco-top: $(TOP)/9_eco.odb
 trim-top: $(TOP)/9_1_trim.odb
 touch-top: $(TOP)/9_2_touch.odb
+shift-hold-top: $(TOP)/9_3_shift.odb
 final-top: $(TOP)/9_final.odb
 gds-top: $(TOP)/9_final.gds
 slice-views:

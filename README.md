@@ -135,7 +135,7 @@ whole sign-off took 36 minutes at `-j 3` and the top's 77 minutes at `-j 8` (4,5
 
 The stages can be run one by one (`make place-slice`, `make grt-slice`, `make
 final-slice`, `make place-top`, `make groute-top`, `make route-top`, `make
-eco-top`, `make trim-top`, `make touch-top`, `make final-top`, `make
+eco-top`, `make trim-top`, `make touch-top`, `make shift-hold-top`, `make final-top`, `make
 gds-top`), as can `make ir-floorplan` and `make model` (the Murphi models,
 outside CI; needs `rumur`).
 
