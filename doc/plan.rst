@@ -601,6 +601,9 @@ Run                 What it drives and checks
   an open block is outstanding, and that it rises after each flush. Some of its
   blocks close compressed as the slice's last work, with the request credit at
   home. It also checks the close words and the surface after each flush.
+  After the reset at power-up, and again after a reset of a single cycle that
+  arrives while fragments are touching open blocks, every eviction must take
+  the open block that a fragment touched least recently.
   Sign-off counts this bench for coverage and mutants, but not at a release.
 - Sign-off runs the testbench on the RTL and on the synthesized and final
   netlists, draws mutants, and measures coverage from RTL freeze on.

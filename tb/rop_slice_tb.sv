@@ -134,6 +134,7 @@ module rop_slice_tb;
   bit pairs_allowed = 1'b1;      // two fragments may be presented in one cycle
   bit hold_request_credits = 1'b0;
   bit hold_answers = 1'b0;
+  bit channels_held = 1'b0;      // the bench's side of the channels is in reset
 
   // TOP'S SIDE OF THE CHANNELS
   typedef struct {
@@ -157,6 +158,7 @@ module rop_slice_tb;
   int           beats = 0;
   int           idle_glimpses = 0;
   bit           checking = 1'b0;
+  logic [23:0]  closed_blocks[$];
 
   function automatic longint later(longint last, int delay_max);
     longint due;
@@ -223,6 +225,7 @@ module rop_slice_tb;
           fail($sformatf("close of block %06h: %s (%016h)", meta_req_block, format, meta_req_data));
         end
         md_memory[block] = meta_req_data;
+        closed_blocks.push_back(meta_req_block);
         if (meta_req_data[1:0] == STATE_UNCOMPRESSED) begin
           drain_left[block] += 8;
           closes_raw++;
@@ -358,7 +361,7 @@ module rop_slice_tb;
       @(negedge clk);
       #0.05;
       cycle++;
-      if (rst_n) begin
+      if (rst_n && !channels_held) begin
         take_outputs();
         check_idle();
         drive_inputs();
@@ -682,6 +685,156 @@ module rop_slice_tb;
     phase_report("closes among opens", errors_before);
   endtask
 
+  // RESET IN MID-TRAFFIC
+  // The bench plays a top that is reset with the slice, so everything in flight on the channels is dropped at both
+  // ends, fragments not yet presented are withdrawn, and open blocks are lost: the surface is what memory holds.
+  function automatic void drop_channels();
+    answers.delete();
+    request_credit_due.delete();
+    beat_credit_due.delete();
+    send_queue.delete();
+    sent_recent.delete();
+    frag_credits = rop_pkg::FRAG_CREDITS;
+    frags_known = 0;
+    open_slots = 0;
+    foreach (slot_open[j]) begin
+      slot_open[j] = 1'b0;
+    end
+    foreach (surface[block]) begin
+      surface[block] = rop_ref::metadata_decode(md_memory[block], cfg_clear_color, color_memory[block]);
+      drain_left[block] = 0;
+      beats_seen[block] = 0;
+    end
+    frag_a_valid = 1'b0;
+    frag_b_valid = 1'b0;
+    meta_rsp_valid = 1'b0;
+    meta_req_credit = 1'b0;
+    wr_credit = 1'b0;
+  endfunction
+
+  // rst_n is low for one edge, so the logic behind the slice's pin register sees exactly one reset edge. The
+  // outputs of the two edges before that one come from a slice that is about to be reset and are dropped.
+  task automatic reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    channels_held = 1'b1;
+    drop_channels();
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    channels_held = 1'b0;
+  endtask
+
+  // EVICTION ORDER
+  // Thirty-two clear blocks, one a cycle, take every slot in that order
+  task automatic open_all(output int unsigned recent[$], input string phase);
+    recent.delete();
+    for (int i = 0; i < 32; i++) begin
+      recent.push_back(clear_block());
+      send_queue.push_back(first_sample(recent[i]));
+    end
+    wait_answered(32, phase);
+    settle(16);
+  endtask
+
+  // Every open block is touched again in a shuffled order. Then each step touches a few blocks and brings one new
+  // block, once the one before has been answered, and the new block must evict the open block that a fragment
+  // touched least recently. Every slot has been evictable for many cycles when a new block arrives, so the
+  // pipelined victim choice has no just-evictable slot to pass over.
+  task automatic evict_in_touch_order(int unsigned recent[$], int steps, string phase);
+    int closes_before;
+    int guard;
+
+    for (int i = 31; i > 0; i--) begin
+      int unsigned swap;
+      int k;
+      k = rnd(i + 1);
+      swap = recent[i];
+      recent[i] = recent[k];
+      recent[k] = swap;
+    end
+    foreach (recent[i]) begin
+      send_queue.push_back(stimulus::pixel_fragment(recent[i], 1 + i % 3, 1 + i % 2, rand32()));
+    end
+    closes_before = closed_blocks.size();
+    wait_sent();
+    settle(16);
+    if (closed_blocks.size() != closes_before) begin
+      fail($sformatf("%s: %0d closes while every fragment hit an open block", phase,
+                     closed_blocks.size() - closes_before));
+    end
+
+    for (int step = 0; step < steps; step++) begin
+      int unsigned fresh;
+      for (int k = rnd(4); k > 0; k--) begin
+        int pick;
+        int unsigned block;
+        pick = rnd(recent.size());
+        block = recent[pick];
+        recent.delete(pick);
+        recent.push_back(block);
+        send_queue.push_back(stimulus::pixel_fragment(block, rnd(4), rnd(4), rand32()));
+      end
+      fresh = clear_block();
+      send_queue.push_back(first_sample(fresh));
+      closes_before = closed_blocks.size();
+      guard = 0;
+      while (closed_blocks.size() == closes_before && guard < 400) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (closed_blocks.size() != closes_before + 1) begin
+        fail($sformatf("%s: step %0d brought %0d closes for one new block", phase, step,
+                       closed_blocks.size() - closes_before));
+      end else if (closed_blocks[$] != 24'(recent[0])) begin
+        fail($sformatf("%s: step %0d evicted block %06h, the least recently touched is %06h", phase, step,
+                       closed_blocks[$], recent[0]));
+      end
+      void'(recent.pop_front());
+      recent.push_back(fresh);
+      wait_answered(32, phase);
+      settle(8);
+    end
+  endtask
+
+  // After the reset at power-up, then after each of two one-cycle resets that arrive while fragments touch the open
+  // blocks one a cycle, least recently touched first. The resets fall 12 and 15 cycles after the touches start, so
+  // that touches are under way on both sides of the reset edge. After the first reset the slice must report idle,
+  // and after the second the next fragment comes in the first cycle after the reset.
+  task automatic least_recently_touched();
+    int unsigned recent[$];
+    int errors_before;
+
+    errors_before = errors;
+    pairs_allowed = 1'b0;
+
+    open_all(recent, "least recently touched");
+    evict_in_touch_order(recent, 40, "least recently touched");
+    flush_and_compare("least recently touched");
+
+    for (int round = 0; round < 2; round++) begin
+      open_all(recent, "touches across a reset");
+      foreach (recent[i]) begin
+        send_queue.push_back(stimulus::pixel_fragment(recent[i], rnd(4), rnd(4), rand32()));
+      end
+      settle(12 + 3 * round);
+      reset_pulse();
+      if (round == 0) begin
+        settle(8);
+        #0.1;
+        if (!stat_idle) begin
+          fail("touches across a reset: stat_idle low after the reset with nothing sent");
+        end
+      end
+      open_all(recent, "touches across a reset");
+      evict_in_touch_order(recent, 40, "touches across a reset");
+      flush_and_compare("touches across a reset");
+    end
+
+    pairs_allowed = 1'b1;
+    phase_report("least recently touched", errors_before);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -701,6 +854,7 @@ module rop_slice_tb;
     full_cover_among_answers();
     close_held_by_credit();
     closes_among_opens();
+    least_recently_touched();
 
     compressed_closes();
     fill_and_drain();
