@@ -80,3 +80,7 @@ At c97dd8c (the records of slice run 23 and top run 35, the slice ECO script
 outside the chain, the pending rows), on a clean clone with an empty HOME and
 nothing beside it: 17 of 17 steps in 759 s (top_function 759 s wall time of
 its lane, slice_function 372 s, scan_selftest 152 s).
+
+At 11108f7 (the slice and top flow changes), beside the slice's detailed
+route on 12 threads: 17 of 17 steps in 977 s. At 66e72b0 (the slice bench's
+eviction order phase), beside the slice's ECO stage: 17 of 17 steps in 739 s.

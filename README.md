@@ -56,12 +56,16 @@ level's sign-off ran with `--record` (`build/signoff/rop_slice`,
   shift), and `make check-cells` and `make check-floorplan` pass.
 - Every miss has a row in `signoff/pending` with its figure, run and
   cause.
-- The flow after these runs is not laid out to the end: 20dea2a fixes the
-  slice's core at the frozen outline (checked through the floorplan stage,
-  55.0% utilization), and 25c1bf3 extends the slice's ECO stage (clock leaf
-  splits, setup sizing, hold to 10 ps), which stays outside the chain; its
-  trial on slice run 23 was stopped in its detailed route. Both levels need
-  to be laid out again.
+- The flow has changed since these runs and is not signed off: the slice
+  keeps its core at the frozen outline, splits register clock leaves at
+  global route, repairs hold to 20 ps there and runs its ECO in the chain
+  (3299038); the top gains a shift hold ECO after the touch-up, times the
+  registers behind clock gates in its shift sessions and delays early port
+  registers at their gate (a685f50). Slice run 24 on this flow
+  (`runs/rop_slice_run24.rst`, no sign-off) met the clock slew target in the
+  flow's reading (50.7 ps at TT) but missed hold by 18.8 ps at FF into two
+  banks' data inputs and setup by 2.8 ps at SS. The top was not laid out on
+  it.
 - The last release, `v1.0` (7627965), has the slice signed off (slice run
   22) and the top not, on RTL that has both faults named above.
 
@@ -86,7 +90,7 @@ the own checks on them, unless it names another run.
 | Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run (`make sim-workload`) was not run on these layouts |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%; lines 99.8%, branches 98.9%) |
-| CI | about 20 minutes | 17 of 17 steps in 759 s on a clean clone with an empty HOME at c97dd8c (`runs/ci.rst`) |
+| CI | about 20 minutes | 17 of 17 steps in 739 s on a clean clone with an empty HOME at 66e72b0 (`runs/ci.rst`) |
 
 ## Open
 
