@@ -94,23 +94,24 @@ the own checks on them, unless it names another run.
 
 ## Open
 
-- Lay both levels out again: the slice with its core at the frozen outline
-  (20dea2a), then the top on its views.
-- Slice: the payload gate enable's setup (the full cover's hold now reaches
-  it in the cycle of an answer), hold on extracted parasitics and the block
-  registers' clock leaves. The ECO stage that splits such leaves, sizes for
-  setup and repairs hold to 10 ps is outside the chain; its trial on slice
-  run 23 was stopped in its detailed route.
-- Hold inside a slice in the top's clock context: the slice's own flow does
-  not leave the 4 to 6 ps that it loses there.
-- Top hold in shift into `u_apb_regs.state[0]`'s scan input: the flow's
-  shift list on the ECO's database reported no endpoint under 8 ps at SS,
-  and the trim and touch-up stages after it repair hold only in func, where
-  that path between `clk` and the APB clock is not timed for hold.
-- Hold from the `scan_in` ports into the slices' scan inputs at FF (flat
-  timing, -5.9 ps), which sign-off on the slice views does not see.
+- Slice: hold at FF into the banks' data inputs after the ECO (slice run
+  24, -18.8 ps; the ECO's hold repair stopped with RSZ-0064, cause not read)
+  and setup of -2.8 ps at SS. Then sign-off, views and the top on them.
+- Top: the shift hold ECO, the delay for early port registers and the
+  split leaves' near copies (a685f50) were tried on top run 35's databases
+  only (the shift hold stage read -60.87 ps at FF there and routed its 4
+  delay cells clean); the top has not been laid out with them.
+- Hold inside a slice in the top's clock context and from the `scan_in`
+  ports into the slices' scan inputs (flat timing, -5.9 ps at FF on runs
+  23/35): the slice now repairs hold to 20 ps at global route and 10 ps in
+  its ECO, not yet shown in flat timing.
 - `make ir-shift` and `make sim-workload` were not run on slice run 23 and
   top run 35.
+- The top's mutation run on run 35 left six mutants alive. The slice bench's
+  new eviction order phase catches the age reset one (the top's bench cannot,
+  since a slice there always sees two reset edges); the other five were
+  judged equivalent or confined to behaviour the specification leaves free
+  (commit 66e72b0), with no test.
 
 ## Test command
 
