@@ -8,6 +8,11 @@ buffers, and the ECO on the routed slice feeding the final stage):
 ``make final-slice THREADS=12`` from the floorplan stage (synthesis kept),
 2026-12-24. No sign-off was run on it, and no top was built on its views.
 
+.. image:: rop_slice_run24.png
+
+The final layout (``reports/route.png``, drawn by ``flow/common/picture.py``
+from ``8_final.odb``).
+
 Stage figures
 -------------
 

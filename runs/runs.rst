@@ -108,6 +108,8 @@ top       35    9f38158         global route -15.5     -31.6     +9.5      0    
 top       35    9f38158         detail route -54.4     -2,260.2  -14.8     \-         0     \-       rop_top_run35
 top       35    9f38158         trim         -5.3      -17.3     +5.2      \-         0     \-       rop_top_run35
 top       35    9f38158         touch, final +3.1      0         +5.2      \-         0     \-       rop_top_run35
+slice     24    b14c600         global route +13.2     0         +14.7     0          \-    11,442   rop_slice_run24
+slice     24    b14c600         final        -2.8      -4.5      -18.8     \-         0     \-       rop_slice_run24
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -296,3 +298,8 @@ views. The slice's core grew with its netlist past the frozen outline
 (20dea2a fixes it), and slice run 23 fails sign-off on setup, hold, clock
 slew and die area (``rop_slice_run23``); top run 35 is built on it
 (``rop_top_run35``).
+
+Slice run 24 lays out the same RTL with the flow of 3299038 (leaf splits and
+a 20 ps hold margin at global route, the ECO in the chain); its final layout
+meets the clock slew target in the flow's reading but misses hold into two
+banks and setup, and has no sign-off (``rop_slice_run24``).
