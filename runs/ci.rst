@@ -84,3 +84,5 @@ its lane, slice_function 372 s, scan_selftest 152 s).
 At 11108f7 (the slice and top flow changes), beside the slice's detailed
 route on 12 threads: 17 of 17 steps in 977 s. At 66e72b0 (the slice bench's
 eviction order phase), beside the slice's ECO stage: 17 of 17 steps in 739 s.
+At 830ad22 (the run 24 records), with nothing beside it: 17 of 17 steps in
+807 s.
