@@ -38,7 +38,7 @@ SLICE_ENV = DESIGN=rop_slice BUILD_DIR=$(SLICE) MACROS=fakeram7_128x64
 SLICE_PERIOD = 1000
 OPENROAD_COMMON = flow/common/openroad.tcl flow/common/platform.tcl
 
-.PHONY: slice synth-slice eco-slice floorplan-slice pdn-slice scan-slice gpl-slice chains-slice place-slice \
+.PHONY: slice synth-slice eco-slice hold-slice floorplan-slice pdn-slice scan-slice gpl-slice chains-slice place-slice \
   cts-slice grt-slice route-slice final-slice gds-slice sdc-slice ir-slice test-flow-checks
 
 slice: final-slice
@@ -157,9 +157,21 @@ $(SLICE)/7_2_eco.odb: $(SLICE)/7_2_eco.key
 	$(call run_stage,7_2_eco,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) $(OPENROAD) flow/slice/eco.tcl)
 	@cat $(SLICE)/reports/eco_before.txt $(SLICE)/reports/eco_cells.txt
 
+# Hold on the ECO's own routed wires, extracted in a session of their own: delay cells at the
+# endpoints under the margin, and only the touched nets routed again
+hold-slice: $(SLICE)/7_3_hold.odb
+$(SLICE)/7_2_eco.spef: $(SLICE)/7_2_eco.key $(SLICE)/7_2_eco.odb flow/slice/extract.tcl
+	$(call run_stage,7_2_extract,$(SLICE),env $(SLICE_ENV) EXTRACT_STAGE=7_2_eco $(OPENROAD) flow/slice/extract.tcl)
+$(SLICE)/7_3_hold.key: $(SLICE)/7_2_eco.odb $(SLICE)/7_2_eco.spef FORCE
+	@$(STAGE_KEY) $@ $< $(SLICE)/7_2_eco.key flow/slice/hold.tcl flow/common/eco_route.tcl $(SLICE_SDC) \
+	  $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
+$(SLICE)/7_3_hold.odb: $(SLICE)/7_3_hold.key
+	$(call run_stage,7_3_hold,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) $(OPENROAD) flow/slice/hold.tcl)
+	@cat $(SLICE)/reports/hold_before.txt $(SLICE)/reports/hold_cells.txt
+
 # Fill, then the database, DEF, netlist and parasitics
-$(SLICE)/8_final.key: $(SLICE)/7_2_eco.odb FORCE
-	@$(STAGE_KEY) $@ $< $(SLICE)/7_2_eco.key flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
+$(SLICE)/8_final.key: $(SLICE)/7_3_hold.odb FORCE
+	@$(STAGE_KEY) $@ $< $(SLICE)/7_3_hold.key flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/8_final.odb: $(SLICE)/8_final.key
 	$(call run_stage,8_final,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/final.tcl)
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common/openroad.tcl
 
-load_stage $build_dir/7_2_eco.odb
+load_stage $build_dir/7_3_hold.odb
 
 # BANK PIN VIAS
 # The grid's M4-M5 vias on the banks' M4 pins take the pins' full 96 nm height, an even multiple of

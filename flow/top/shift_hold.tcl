@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 
 # SHIFT HOLD ON THE TOUCHED-UP TOP
 # The last ECO round, for hold in shift. The repairs after the tree read the flow's constraints,

@@ -143,7 +143,7 @@ $(TOP)/9_1_shift.key: $(TOP)/9_eco.odb $(TOP)/9_eco.spef FORCE
 $(TOP)/reports/trim_shift_hold.txt: $(TOP)/9_1_shift.key
 	$(call run_stage,9_1_shift,$(TOP),env $(TOP_ENV) TRIM_FROM=9_eco $(OPENROAD) flow/top/trim_shift.tcl)
 $(TOP)/9_1_trim.key: $(TOP)/reports/trim_shift_hold.txt FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_1_shift.key flow/top/trim.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	@$(STAGE_KEY) $@ $(TOP)/9_1_shift.key flow/top/trim.tcl flow/common/eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
 $(TOP)/9_1_trim.odb: $(TOP)/9_1_trim.key
 	$(call run_stage,9_1_trim,$(TOP),env $(TOP_ENV) TRIM_FROM=9_eco $(OPENROAD) flow/top/trim.tcl)
@@ -154,7 +154,7 @@ $(TOP)/9_1_trim.spef: $(TOP)/9_1_trim.odb flow/top/extract.tcl
 # Touch-up ECO on the trim's extracted parasitics: hold, setup by sizing, hold again, with no
 # clock edit and only the touched nets routed again
 $(TOP)/9_2_touch.key: $(TOP)/9_1_trim.odb $(TOP)/9_1_trim.spef FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_1_trim.key flow/top/touch.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
+	@$(STAGE_KEY) $@ $(TOP)/9_1_trim.key flow/top/touch.tcl flow/common/eco_route.tcl $(TOP_COMMON) $(TOP_SDC) \
 	  constraints/rop_top_func.sdc -- "$(OPENROAD_VERSION)"
 $(TOP)/9_2_touch.odb: $(TOP)/9_2_touch.key
 	$(call run_stage,9_2_touch,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/touch.tcl)
@@ -165,7 +165,7 @@ $(TOP)/9_2_touch.spef: $(TOP)/9_2_touch.odb flow/top/extract.tcl
 # Shift hold ECO on the touched-up top: the layout at FF alone with the shift constraints, hold
 # repaired with delay cells and only the touched nets routed again
 $(TOP)/9_3_shift.key: $(TOP)/9_2_touch.odb $(TOP)/9_2_touch.spef FORCE
-	@$(STAGE_KEY) $@ $(TOP)/9_2_touch.key flow/top/shift_hold.tcl flow/top/eco_route.tcl $(TOP_COMMON) \
+	@$(STAGE_KEY) $@ $(TOP)/9_2_touch.key flow/top/shift_hold.tcl flow/common/eco_route.tcl $(TOP_COMMON) \
 	  constraints/rop_top_shift.sdc -- "$(OPENROAD_VERSION)"
 $(TOP)/9_3_shift.odb: $(TOP)/9_3_shift.key
 	$(call run_stage,9_3_shift,$(TOP),env $(TOP_ENV) $(OPENROAD) flow/top/shift_hold.tcl)

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 
 # TOUCH-UP ECO ON THE TRIMMED TOP
 # The trim ECO chooses its clock edits (registers on other leaves, split leaves, buffers at clock

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 
 # TRIM ECO ON THE ROUTED TOP
 # The second ECO round on the routed and extracted top, for what the first round's repair does not

@@ -1,4 +1,5 @@
-# Routing of a scripted ECO on the routed top, for the trim stage: a snapshot of cells and nets
+# Routing of a scripted ECO on a routed database (the top's trim, touch-up and shift hold
+# stages, the slice's hold stage): a snapshot of cells and nets
 # before the edits, then legalization of the new and changed cells alone, and a new route of the
 # nets whose pins changed or moved. The same steps as the first ECO stage's.
 
@@ -49,7 +50,7 @@ proc eco_legalize {} {
 
 # The wires of every net whose pins changed or moved go, and those nets are routed again
 proc eco_route {report_prefix} {
-  global eco_nets_before eco_cells_before top_build
+  global eco_nets_before eco_cells_before build_dir
   set block [ord::get_db_block]
   set touched {}
   foreach inst [$block getInsts] {
@@ -78,14 +79,14 @@ proc eco_route {report_prefix} {
     }
   }
   utl::info FLW 592 "[dict size $touched] nets touched, $destroyed wires destroyed"
-  global_route -end_incremental -allow_congestion -congestion_report_file $top_build/reports/${report_prefix}_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/${report_prefix}_congestion.rpt
 
   # The router can stop with DRT-1231 on a pin beside new cells that has lost its access point;
   # that pin's net is routed again as well, at most three times
   set attempt 0
   while {1} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $top_build/reports/${report_prefix}_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build_dir/reports/${report_prefix}_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
