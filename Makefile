@@ -169,11 +169,16 @@ $(SLICE)/7_3_hold.odb: $(SLICE)/7_3_hold.key
 	$(call run_stage,7_3_hold,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) $(OPENROAD) flow/slice/hold.tcl)
 	@cat $(SLICE)/reports/hold_before.txt $(SLICE)/reports/hold_cells.txt
 
-# Fill, then the database, DEF, netlist and parasitics
-$(SLICE)/8_final.key: $(SLICE)/7_3_hold.odb FORCE
-	@$(STAGE_KEY) $@ $< $(SLICE)/7_3_hold.key flow/slice/final.tcl $(OPENROAD_COMMON) -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
+# Setup by threshold swap on the hold stage's extracted wires, fill, then the database, DEF,
+# netlist and parasitics
+$(SLICE)/7_3_hold.spef: $(SLICE)/7_3_hold.key $(SLICE)/7_3_hold.odb flow/slice/extract.tcl
+	$(call run_stage,7_3_extract,$(SLICE),env $(SLICE_ENV) EXTRACT_STAGE=7_3_hold $(OPENROAD) flow/slice/extract.tcl)
+$(SLICE)/8_final.key: $(SLICE)/7_3_hold.odb $(SLICE)/7_3_hold.spef FORCE
+	@$(STAGE_KEY) $@ $< $(SLICE)/7_3_hold.key flow/slice/final.tcl $(SLICE_SDC) $(OPENROAD_COMMON) \
+	  -- "$(SLICE_ENV)" "$(OPENROAD_VERSION)"
 $(SLICE)/8_final.odb: $(SLICE)/8_final.key
-	$(call run_stage,8_final,$(SLICE),env $(SLICE_ENV) $(OPENROAD) flow/slice/final.tcl)
+	$(call run_stage,8_final,$(SLICE),env $(SLICE_ENV) SDC=$(SLICE_SDC) $(OPENROAD) flow/slice/final.tcl)
+	@head -3 $(SLICE)/reports/vt_after.txt
 
 # The banks have no layout in the kit and stay empty cells.
 KIT_GDS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)

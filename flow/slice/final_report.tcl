@@ -4,6 +4,11 @@ source [file dirname [info script]]/../common/openroad.tcl
 set corner $::env(CORNER)
 read_kit $corner
 read_db $build_dir/8_final.odb
+# Parasitics ahead of the constraints, so that the port budgets count from the routed mean clock
+# arrival as in sign-off, and again after them for the constraints' loads. Read after them only,
+# the budgets counted from a register chosen on unextracted clock nets: on slice run 25 the flow
+# read +3.0 ps of setup at SS on the fragment inputs where sign-off read -4.9 ps.
+read_spef $build_dir/8_final.spef
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 read_spef $build_dir/8_final.spef
