@@ -66,8 +66,10 @@ global_route -start_incremental
 # No slew repair here: on top run 30 repair_design stopped with RSZ-0074 at net17950, whose
 # global route reached 1 of its 15 pins, both with and without the placement estimate. Slew
 # keeps its 20% margin from global route. The setup repair can meet the same net, so a stop
-# there is reported and the ECO goes on with what was repaired.
-if {[catch {repair_timing -setup -setup_margin 20} message]} {
+# there is reported and the ECO goes on with what was repaired. Buffer removal is left out: on
+# top run 36 its slew estimate crashed the session (signal 11 in Resizer::stitchTrees, from
+# UnbufferMove) in the first pass over 428 endpoints.
+if {[catch {repair_timing -setup -setup_margin 20 -skip_buffer_removal} message]} {
   utl::warn FLW 498 "setup repair stopped: $message"
 }
 
