@@ -110,6 +110,8 @@ top       35    9f38158         trim         -5.3      -17.3     +5.2      \-   
 top       35    9f38158         touch, final +3.1      0         +5.2      \-         0     \-       rop_top_run35
 slice     24    b14c600         global route +13.2     0         +14.7     0          \-    11,442   rop_slice_run24
 slice     24    b14c600         final        -2.8      -4.5      -18.8     \-         0     \-       rop_slice_run24
+slice     25    b14c600         hold stage   +5.6      0         +10.0     \-         0     \-       rop_slice_run25
+slice     25    b14c600         final        +3.1      0         +12.4     \-         0     \-       rop_slice_run25
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -303,3 +305,7 @@ Slice run 24 lays out the same RTL with the flow of 3299038 (leaf splits and
 a 20 ps hold margin at global route, the ECO in the chain); its final layout
 meets the clock slew target in the flow's reading but misses hold into two
 banks and setup, and has no sign-off (``rop_slice_run24``).
+
+Slice run 25 continues run 24 from its ECO database with a hold stage on the
+ECO's own extracted wires and a threshold swap in the final stage; it is
+signed off (``SIGNOFF PASS rop_slice``, ``rop_slice_run25``).
