@@ -38,7 +38,10 @@ repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2
 set_dont_use $hold_cells
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
-if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering} message]} {
+# Buffer removal and cloning are left out as well: they change nets whose extracted wires stay,
+# and on top run 36 buffer removal's slew estimate crashed the session (signal 11 in
+# Resizer::stitchTrees, from UnbufferMove)
+if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_removal -skip_gate_cloning} message]} {
   utl::warn FLW 620 "setup repair stopped: $message"
 }
 unset_dont_use $hold_cells
