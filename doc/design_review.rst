@@ -524,14 +524,17 @@ run 23, on which top run 35 was built.
        context than in the slice alone (flat timing -4.2 ps at FF in shift
        on top run 34, where the slice alone read +0.9 ps).
      - moderate
-     - Open. The slice's ECO stage repairs hold to 10 ps at FF, but it is
-       not yet in the chain (runs record Slice run 23).
+     - The slice's hold stage repairs hold to 10 ps at FF on the ECO's
+       extracted wires (f94165a). Flat timing on slice run 25 and top run
+       36 shows no hold miss inside a slice; its misses all cross the slice
+       boundary (runs record Top run 36).
      - ``make flat-timing`` in shift at FF
    * - 6
      - The slice's floorplan sized its core from the netlist's area, so a
        larger netlist grew the die over the outline frozen at RTL freeze
        (19,051 um2 against 18,401 um2, slice run 23), and the top with it.
      - serious
-     - The core is fixed at the frozen outline (20dea2a), not yet laid out
-       past the floorplan stage.
+     - The core is fixed at the frozen outline (20dea2a); slice run 25
+       (18,400 um2) and top run 36 (170,061 um2) are laid out on it and
+       pass sign-off's goals.
      - signoff ``goals``; ``make check-floorplan``

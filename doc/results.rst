@@ -1,46 +1,48 @@
 Hold and IR results
 ===================
 
-These are the hold and static IR results of Carrollton-ROP on slice run 23
-(RTL b14c600, flow 9f38158) and top run 35 (built on slice run 23's views),
-from each level's whole sign-off run (``build/signoff/rop_slice``,
+These are the hold and static IR results of Carrollton-ROP on slice run 25
+(RTL b14c600, flow of 939c353) and top run 36 (flow of e09b4c6, on slice run
+25's views), from each level's whole sign-off run (``build/signoff/rop_slice``,
 ``build/signoff/rop_top``) and the project's own checks on the same
-databases. Neither level is signed off; the misses are listed in the README
-and in ``signoff/pending``.
+databases. The slice is signed off (``SIGNOFF PASS rop_slice``); the top is
+not (``SIGNOFF OPEN rop_top``, clock slew and port-register skew open), and
+flat timing misses hold on paths across the slice boundary.
 
 Hold
 ----
 
 Hold slack is sign-off's, on parasitics extracted from the final layout, with
-10 ps of hold uncertainty and 5% OCV. The target, hold met at SS and FF in
-both modes, is not met.
+10 ps of hold uncertainty and 5% OCV. Sign-off meets the target, hold at SS
+and FF in both modes, at both levels; flat timing does not (below).
 
 ========= ===== ======== ======== ======== ==============================================================
 Level     Mode  SS (ps)  TT (ps)  FF (ps)  Worst path at FF
 ========= ===== ======== ======== ======== ==============================================================
-slice     func  +27.6    +8.9     -3.0     ``scan_in[2]`` into ``u_table.g_slot[30].written_value[21]``'s SI
-slice     shift +27.6    +8.9     -3.0     the same path as in func
-top       func  +10.7    +8.0     +4.0     into ``u_input_stage.g_check[1].coverage[7]``
-top       shift -38.2    -52.9    -60.9    ``u_input_stage.g_entry[0].data_n[9]`` into ``u_apb_regs.state[0]``'s SI
+slice     func  +41.1    +24.5    +12.4    ``u_table.block[431]`` into ``u_table.block[47]``'s SI
+slice     shift +41.1    +24.5    +12.4    the same path as in func
+top       func  +8.5     +9.0     +5.2     ``u_core_regs.max_wait[6]`` into ``u_core_regs.decomp_q[2]``'s SI
+top       shift +8.5     +9.0     +5.2     the same path as in func
 ========= ===== ======== ======== ======== ==============================================================
 
 Hold buffers, as counted by ``make check-cells`` (cells named ``hold<N>``
-that the flow's hold repair inserted), take 5.45% of the slice's cell area
-(4,408 cells, 449.6 um2) and 5.47% of the top's own cell area (3,347 cells,
-341.7 um2), against 8%.
+that the flow's hold repair inserted), take 8.14% of the slice's cell area
+(6,785 cells, 692.3 um2), over the 8% target, and 4.44% of the top's own
+cell area (2,683 cells, 273.4 um2).
 
 Flat timing on both netlists (``make flat-timing``, extracted parasitics for
 every slice copy, ``build/checks/flat``) reads hold at the cells of both
 levels at once, with the shift constraints' 2 copies of the phase 0 gate
-found, as many as the tree stage made. It does not meet the target:
+found, as many as the tree stage made. It does not meet the target, and
+every miss crosses the slice boundary (the boundary reports' violators add
+up to each mode's TNS):
 
-- func: +10.7 ps at SS; -0.2 ps at FF, from the top into ``u_slice2``'s
-  ``a_data[66]`` register.
-- shift: -38.2 ps at SS and -60.9 ps at FF at ``u_apb_regs.state[0]``'s
-  scan input from ``u_input_stage.g_entry[0].data_n[9]``, both on
-  ``shift_top``, whose capture clock comes 142 ps after the launch at FF;
-  into the slices' scan inputs from the ``scan_in`` ports, -5.9 ps at FF
-  (``u_slice0``'s ``g_slot[2].written_value[17]``).
+- func: +8.5 ps at SS; -1.0 ps at FF (TNS -2.4 ps), from ``u_slice1``'s
+  ``meta_req_block`` registers into ``u_meta_cache.g_request[1].block_q``
+  bits 14, 15 and 3.
+- shift: +6.4 ps at SS; -6.4 ps at FF (TNS -25.0 ps, 5 endpoints), from the
+  top's ``scan_in`` ports into the first scan inputs of the slices' chains,
+  worst ``scan_in[63]`` into ``u_slice3``'s ``g_slot[15].written_value[16]``.
 
 IR drop
 -------
@@ -51,21 +53,20 @@ workload run (``test=workload,seed=1``), with the supplies at their pins.
 ========= ==== ========= ========== ========
 Level     Rail Drop      Limit      Power
 ========= ==== ========= ========== ========
-slice     VDD  0.224%    0.4%       50.53 mW
-slice     VSS  0.226%    0.4%       50.53 mW
-top       VDD  1.116%    2.0%       \-
-top       VSS  1.161%    2.0%       \-
+slice     VDD  0.253%    0.4%       50.63 mW
+slice     VSS  0.245%    0.4%       50.63 mW
+top       VDD  1.175%    2.0%       232.9 mW
+top       VSS  1.178%    2.0%       232.9 mW
 ========= ==== ========= ========== ========
 
-The figures are each level's sign-off on slice run 23 and top run 35.
-The top's drops are the worst of each rail in its IR check's log (7.81 and
-8.13 mV); its power was not read for this table.
+The figures are each level's sign-off on slice run 25 and top run 36
+(power at TT on the workload run).
 
 Both modes at 1.25 times
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ir-shift`` judges each workload at 1.25 times its own power, each level
-and the levels added. It was not run on slice run 23 and top run 35; the
+and the levels added. It was not run on slice run 25 and top run 36; the
 table is from top run 31 with slice run 22, and the release's run on top run
 34 gave the same shares in func (slice 0.234% VDD and 0.248% VSS, top 1.462%
 and 1.468%, the levels added 1.462% and 1.468%). The functional activity is the

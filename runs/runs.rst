@@ -112,6 +112,9 @@ slice     24    b14c600         global route +13.2     0         +14.7     0    
 slice     24    b14c600         final        -2.8      -4.5      -18.8     \-         0     \-       rop_slice_run24
 slice     25    b14c600         hold stage   +5.6      0         +10.0     \-         0     \-       rop_slice_run25
 slice     25    b14c600         final        +3.1      0         +12.4     \-         0     \-       rop_slice_run25
+top       36    e09b4c6         global route -37.4     -52.8     +9.9      \-         \-    \-       rop_top_run36
+top       36    e09b4c6         detail route -46.8     -1,279.6  -4.3      \-         0     \-       rop_top_run36
+top       36    e09b4c6         touch, final +0.8      0         +5.2      \-         0     \-       rop_top_run36
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -309,3 +312,8 @@ banks and setup, and has no sign-off (``rop_slice_run24``).
 Slice run 25 continues run 24 from its ECO database with a hold stage on the
 ECO's own extracted wires and a threshold swap in the final stage; it is
 signed off (``SIGNOFF PASS rop_slice``, ``rop_slice_run25``).
+
+Top run 36 is the top on slice run 25: its stages through detailed routing
+on the views of the slice's first final layout, the rest on the signed-off
+slice's views (``rop_top_run36``). ``SIGNOFF OPEN rop_top``: only clock slew
+at TT and port-register skew at SS are open.
