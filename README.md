@@ -80,7 +80,7 @@ the own checks on them, unless it names another run.
 | Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run (`make sim-workload`) was not run on these layouts |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%; top 90.0%, control 85.0%; lines 99.8% and 99.0%, branches 98.9% and 98.2%) |
-| CI | about 20 minutes | 17 of 17 steps in 807 s on a clean clone with an empty HOME at 830ad22 (`runs/ci.rst`) |
+| CI | about 20 minutes | 17 of 17 steps in 799 s on a clean clone with an empty HOME at 90a4799 (`runs/ci.rst`) |
 
 ## Open
 
