@@ -90,6 +90,6 @@ At 830ad22 (the run 24 records), with nothing beside it: 17 of 17 steps in
 At e09b4c6 (the slice's hold stage and threshold swap, the top's repairs
 without buffer removal), beside the top's shift hold and final stages on 12
 threads: 17 of 17 steps in 905 s. At 90a4799 (the records of slice run 25
-and top run 36), with only the top's scan simulation beside it: 17 of 17
+and top run 36), with nothing beside it: 17 of 17
 steps in 799 s (top_function 799 s wall time of its lane, slice_function
 444 s, scan_selftest 191 s).
