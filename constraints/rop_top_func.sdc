@@ -23,6 +23,32 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 # made longer, since a shorter one would help
 set_timing_derate -cell_check -late 1.10 $sram_cells
 
+# SLICE BOUNDARY
+# The slices' timing models carry their own paths' delays without the derates above: a check at
+# a slice's input counts the slice's clock tree and the path to its register at their nominal
+# delay, where timing the two levels flat derates both (late clock and early data for hold, the
+# reverse for setup). On slice run 25 and top run 36 a scan input read 14.9 ps less hold flat than
+# the model gave (the slice's clock tree 222.2 ps and its data path 81.4 ps at FF, 5% of each), so
+# the hold and setup uncertainty at the slices' clock pins take 15 and 25 ps more: 5% of the slice's
+# mean clock insertion (185 ps at FF, 323 ps at SS) and of its input paths, rounded up. The slices
+# are hardened blocks here; where they are read as modules, as in flat timing, the derates reach
+# their cells and nothing is added.
+# A model also has one clock-to-output arc a pin, from the late clock at the slice's registers, so
+# it reads the early arrival too late: on the same layouts u_slice1's meta_req_block[14] left the
+# slice at FF 236.8 ps after its clock pin through the model (249.3 ps before the 0.95 derate) and
+# 223.7 ps flat, so the models' arcs take an early derate of 0.89 in place of 0.95.
+set slice_blocks 0
+foreach slice [get_cells {u_slice0 u_slice1 u_slice2 u_slice3}] {
+  if {![get_property $slice is_hierarchical]} {
+    set_clock_uncertainty -setup 55 [get_pins [get_full_name $slice]/clk]
+    set_clock_uncertainty -hold 25 [get_pins [get_full_name $slice]/clk]
+    incr slice_blocks
+  }
+}
+if {$slice_blocks} {
+  set_timing_derate -cell_delay -early 0.89 [get_lib_cells */rop_slice]
+}
+
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

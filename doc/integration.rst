@@ -122,6 +122,15 @@ At the top the slice's views are used as follows:
   layout's mean clock arrival, so they read only where it is installed.
 - A top net must reach a slice input within 320 ps. The slice's flow holds its
   side to the same limit, and the top's repair reads it from the models.
+- The models carry the slice's own paths without the constraints' 5% derate,
+  and each output has one clock-to-output arc, taken from the late clock at
+  the slice's registers. Both top SDCs therefore give the slices' ``clk``
+  pins 25 ps of hold and 55 ps of setup uncertainty (10 and 30 ps elsewhere),
+  and the models' arcs an early derate of 0.89 in place of 0.95. Where the
+  slices are read as modules, as in flat timing, the derates reach their
+  cells and neither is set. The figures come from flat timing on slice run 25
+  and top run 36, where a scan input read 14.9 ps less hold than the model
+  gave and a slice output left it 13.1 ps earlier than the model gave.
 - The insertion delay file gives the mean clock arrival at the slice's flops,
   which the top's clock tree balances the slices' ``clk`` pins against. On
   slice run 22 it is 304.66 ps at SS, 222.56 ps at TT and 175.57 ps at FF, over
