@@ -9,11 +9,12 @@ source [file dirname [info script]]/../common/eco_route.tcl
 #     all registers at every corner. The tree stage balances them on placement estimates; routed,
 #     the combiner's output registers came 34 to 65 ps late at SS on top run 31. A clock gate whose
 #     registers are nearly all port registers takes its clock from further up its own branch, and a
-#     register still outside takes a leaf of the same gating around it. Each move keeps the setup
-#     and hold slack of the paths into and out of the moved registers. A register or SRAM that
-#     launches a setup miss may take an earlier leaf the same way, or the net above its own leaf.
-#     A clock net whose registers are over the clock slew goal is split in two, each half on its
-#     own copy of the net's buffer. A clock gate whose enable misses setup takes a buffer at its
+#     register still outside takes a leaf of the same gating around it, or, where late, the net
+#     above its own leaf or a leaf buffer of its own on that net. Each move keeps the setup and hold slack of the paths into and out of the
+#     moved registers. A register or SRAM that launches a setup miss may take an earlier leaf the
+#     same way, or the net above its own leaf. A clock net whose registers are over the clock slew
+#     goal is split in two, each half on its own copy of the net's buffer; a register that the tree
+#     hung on a net of buffers takes a copy of that buffer beside it. A clock gate whose enable misses setup takes a buffer at its
 #     clock pin where the registers below it allow.
 #  2. shift hold: each endpoint in the shift session's list (trim_shift.tcl) gets a delay cell at
 #     its pin where its functional setup slack allows.
@@ -387,6 +388,13 @@ foreach net [$block getNets] {
   dict set leaves [$net getName] [list [net_key $net] $flops [list $x0 $y0 $x1 $y1] 0]
 }
 set register_moves 0
+set port_parent_added {}
+set late_groups {}
+# Only registers this close to the specification's 50 ps take a leaf buffer of their own (1c)
+set late_floor 45.0
+# How far the hold out of a register may fall when it takes the net above its leaf: a port's
+# output path, which the hold repair below gives a delay cell
+set parent_hold_floor 20.0
 # TRIM_REGISTER_TAPS=0 leaves every register's clock pin where it is (1b and 1d), for comparison
 if {[info exists ::env(TRIM_REGISTER_TAPS)] && !$::env(TRIM_REGISTER_TAPS)} {
   set port_names {}
@@ -437,7 +445,63 @@ foreach name $port_names {
     set best $leaf
     set best_cost $new_cost
   }
-  if {$best ne ""} {
+  # A late register with no leaf around it to serve may take the net above its own leaf, tapped
+  # beside the leaf buffer (a stub of at most 20 um, four registers a net at most), which its leaf
+  # buffer's input stands for. On top run 36 the L2 write strobe registers of the combiner's output
+  # gate stayed 53 to 58 ps late at SS with no leaf of their gating around them, and sign-off read
+  # 52.3 ps at 21 port registers. The hold out of the register may fall to -20 ps,
+  # since the hold repair below follows and a delay cell on its output path serves.
+  set best_parent 0
+  set parent_note "no net above"
+  set leaf_driver [net_driver $own]
+  if {$dev_ss > $skew_goal && $leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set input [$leaf_driver findITerm A]
+    set parent [$input getNet]
+    lassign [$input getAvgXY] - px py
+    lassign [$clock_iterm getAvgXY] - cx cy
+    set stub [expr {(abs($px - $cx) + abs($py - $cy)) / 1000.0}]
+    set taken [expr {[dict exists $port_parent_added [$parent getName]] ? [dict get $port_parent_added [$parent getName]] : 0}]
+    if {$stub > 20.0} {
+      set parent_note [format "net above %.1f um away" $stub]
+      lassign [mids [sta_pin $input]] up_ss up_ff
+      if {$cost > $late_floor} {
+        dict lappend late_groups [$parent getName] [list $flop $cx $cy $slacks $dev_ss $dev_ff $up_ss $up_ff $name]
+      }
+    } elseif {$taken >= 4} {
+      set parent_note "net above has taken four"
+      lassign [mids [sta_pin $input]] up_ss up_ff
+      if {$cost > $late_floor} {
+        dict lappend late_groups [$parent getName] [list $flop $cx $cy $slacks $dev_ss $dev_ff $up_ss $up_ff $name]
+      }
+    } else {
+      lassign [mids [sta_pin $input]] up_ss up_ff
+      set new_ss [expr {$up_ss - $mean_ss}]
+      set new_ff [expr {$up_ff - $mean_ff}]
+      set new_cost [expr {max(abs($new_ss), abs($new_ff))}]
+      lassign $slacks d_setup d_hold q_setup q_hold
+      set shift_ss [expr {$new_ss - $dev_ss}]
+      set shift_ff [expr {$new_ff - $dev_ff}]
+      set parent_note [format "net above %.1f/%.1f ps from the mean" $new_ss $new_ff]
+      if {$new_cost >= $best_cost - 2.0} {
+        append parent_note ", no better"
+      } elseif {!($d_setup + $shift_ss >= $setup_guard && $d_hold - $shift_ff >= $hold_guard &&
+                  $q_setup - $shift_ss >= $setup_guard && $q_hold + $shift_ff >= -$parent_hold_floor)} {
+        append parent_note ", refused by slack"
+      } else {
+        set best $parent
+        set best_cost $new_cost
+        set best_parent 1
+      }
+    }
+  }
+  if {$best ne "" && $best_parent} {
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    dict incr port_parent_added [$best getName]
+    incr register_moves
+    trim_note [format "register %s: clock from %s above its leaf, %.1f ps from the mean estimated (was %.1f)" $name \
+      [$best getName] $best_cost $cost]
+  } elseif {$best ne ""} {
     $clock_iterm disconnect
     $clock_iterm connect $best
     lassign [dict get $leaves [$best getName]] leaf_key count box added
@@ -446,9 +510,78 @@ foreach name $port_names {
     trim_note [format "register %s: clock from %s, %.1f ps from the mean estimated (was %.1f)" $name \
       [$best getName] $best_cost $cost]
   } else {
-    trim_note [format "register %s: %.1f ps from the mean, no leaf of its gating around it serves (%d leaves of its gating around it, slacks %.1f/%.1f/%.1f/%.1f)" $name $cost $near {*}$slacks]
+    trim_note [format "register %s: %.1f ps from the mean, no leaf of its gating around it serves (%d leaves of its gating around it, slacks %.1f/%.1f/%.1f/%.1f; %s)" $name $cost $near {*}$slacks $parent_note]
   }
 }
+# 1c. Late port registers over 45 ps from the mean that the net above their leaf could not take,
+# since it had taken four or lay over 20 um away, get a leaf buffer of their own on that net: groups of at most eight
+# registers within 20 um along x of the latest not yet taken, a BUFx4 at each group's centre, six
+# a net at most. On a trial of this stage on top run 36's ECO database, 143 late registers found
+# the net above their leaf full, and those nets stood 14 to 16 ps before the mean at SS where
+# their registers came 50 to 57 ps after it. A BUFx4 with its
+# group is taken as 25 ps at SS and 14 ps at FF; a register whose guards the shift would break
+# stays where it is.
+set late_buffers 0
+foreach parent_name [dict keys $late_groups] {
+  set parent [$block findNet $parent_name]
+  # The registers whose guards allow the shift, the latest first
+  set allowed {}
+  foreach member [dict get $late_groups $parent_name] {
+    lassign $member flop x y slacks dev_ss dev_ff up_ss up_ff name
+    set new_ss [expr {$up_ss + 25.0 - $mean_ss}]
+    set new_ff [expr {$up_ff + 14.0 - $mean_ff}]
+    set shift_ss [expr {$new_ss - $dev_ss}]
+    set shift_ff [expr {$new_ff - $dev_ff}]
+    lassign $slacks d_setup d_hold q_setup q_hold
+    if {!($d_setup + $shift_ss >= $setup_guard && $d_hold - $shift_ff >= $hold_guard &&
+          $q_setup - $shift_ss >= $setup_guard && $q_hold + $shift_ff >= -$parent_hold_floor)} {
+      trim_note [format "register %s: late, a leaf buffer of its own refused by slack (%.1f/%.1f ps estimated)" $name $new_ss $new_ff]
+      continue
+    }
+    lappend allowed $member
+  }
+  set allowed [lsort -real -decreasing -index 4 $allowed]
+  # Each group forms around the latest register not yet taken: it and the others within 20 um
+  # along x of it, eight at most; six groups a net at most
+  set taken {}
+  set groups 0
+  foreach seed $allowed {
+    if {$groups >= 6} break
+    set seed_name [lindex $seed 8]
+    if {[dict exists $taken $seed_name]} continue
+    set group {}
+    foreach member $allowed {
+      if {[llength $group] == 8} break
+      if {[dict exists $taken [lindex $member 8]]} continue
+      if {abs([lindex $member 1] - [lindex $seed 1]) > 20 * [$block getDbUnitsPerMicron]} continue
+      lappend group $member
+      dict set taken [lindex $member 8] 1
+    }
+    incr groups
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] trim_port_$late_buffers]
+    set output [odb::dbNet_create $block trim_port_net_$late_buffers]
+    $output setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach member $group {
+      set iterm [[lindex $member 0] findITerm CLK]
+      lassign [$iterm getAvgXY] - ix iy
+      incr sx $ix
+      incr sy $iy
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr late_buffers
+    incr register_moves [llength $group]
+    trim_note [format "%d late port registers take %s on %s: %s" [llength $group] [$buffer getName] $parent_name \
+      [join [lmap member $group {lindex $member 8}] " "]]
+  }
+}
+trim_note "$late_buffers leaf buffers for late port registers"
 lassign [port_spread] worst worst_name outside
 trim_note [format "port registers after %d gate and %d register moves: worst %.1f ps from the mean at %s, %d outside 50 ps (moved pins without wires)" \
   $gate_moves $register_moves $worst $worst_name $outside]
@@ -602,7 +735,7 @@ foreach net [$block getNets] {
       incr flops
     }
   }
-  if {$flops >= 4} {
+  if {$flops >= 1} {
     lappend register_nets [$net getName]
   }
 }
@@ -619,10 +752,45 @@ foreach leaf_name $register_nets {
       set worst $slew
     }
   }
-  if {$worst <= $split_goal || [llength $sinks] < 4} continue
+  if {$worst <= $split_goal} continue
   set driver [net_driver $leaf]
   set parent [[$driver findITerm A] getNet]
   if {$parent eq "NULL"} continue
+  # Fewer than four registers on a net of the tree's upper levels, which drives buffers: each of
+  # them over the goal takes a copy of the net's buffer beside it. On top run 36 the tree had hung
+  # u_combiner.g_slice[0].g_entry[0].strb_n[13] on a net of eleven leaf buffers about 56 um wide
+  # (96.7 ps at SS, 90.1 ps at TT), which this split did not look at while it took only nets of
+  # four registers or more.
+  if {[llength $sinks] < 4 && [llength $sinks] < [llength [$leaf getITerms]] - 1} {
+    foreach iterm $sinks {
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {$slew eq "" || $slew <= $split_goal} continue
+      lassign [$iterm getAvgXY] - sx sy
+      set copy [odb::dbInst_create $block [$driver getMaster] trim_clock_split_$splits]
+      $copy setLocation $sx $sy
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block trim_clock_split_net_$splits]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr splits
+      trim_note [format "clock slew %.1f ps at SS at %s on %s (%d loads): takes %s at (%.1f, %.1f) um" $slew \
+        [[$iterm getInst] getName] $leaf_name [expr {[llength [$leaf getITerms]] - 1}] [$copy getName] \
+        [expr {$sx / 1000.0}] [expr {$sy / 1000.0}]]
+    }
+    continue
+  }
+  if {[llength $sinks] < 2} {
+    # A register alone on its leaf: the buffer moves beside it
+    lassign [[lindex $sinks 0] getAvgXY] - sx sy
+    $driver setLocation $sx $sy
+    incr splits
+    trim_note [format "clock slew %.1f ps at SS on %s (1 register): %s moved to (%.1f, %.1f) um" $worst \
+      $leaf_name [$driver getName] [expr {$sx / 1000.0}] [expr {$sy / 1000.0}]]
+    continue
+  }
   # Order the registers along the leaf's longer side
   set points {}
   foreach iterm $sinks {
