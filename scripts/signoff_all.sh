@@ -8,6 +8,12 @@ cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs (--record), after a layout that moves
+# the main figures; without it sign-off's record check compares them with the file
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 build=${BUILD:-build}
 log_dir=$build/signoff_all
 mkdir -p "$log_dir"
@@ -50,7 +56,7 @@ fi
 # of its own, gathered below.
 # Only SIGNOFF PASS passes a sign-off step; OPEN exits 0 but is not signed off
 judge() {
-  signoff run "signoff/$1.toml" -j "$jobs" --out "$build/signoff/$1" | tee "$log_dir/$1.verdict"
+  signoff run "signoff/$1.toml" "${record[@]}" -j "$jobs" --out "$build/signoff/$1" | tee "$log_dir/$1.verdict"
   grep -q "^SIGNOFF PASS" "$log_dir/$1.verdict"
 }
 signoff_lane() {
