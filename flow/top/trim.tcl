@@ -9,8 +9,8 @@ source [file dirname [info script]]/../common/eco_route.tcl
 #     all registers at every corner. The tree stage balances them on placement estimates; routed,
 #     the combiner's output registers came 34 to 65 ps late at SS on top run 31. A clock gate whose
 #     registers are nearly all port registers takes its clock from further up its own branch, and a
-#     register still outside takes a leaf of the same gating around it, or, where late, the net
-#     above its own leaf or a leaf buffer of its own on that net. Each move keeps the setup and hold slack of the paths into and out of the
+#     register still outside takes a leaf of the same gating around it, or, where late, a leaf
+#     buffer of its own on the net above its leaf. Each move keeps the setup and hold slack of the paths into and out of the
 #     moved registers. A register or SRAM that launches a setup miss may take an earlier leaf the
 #     same way, or the net above its own leaf. A clock net whose registers are over the clock slew
 #     goal is split in two, each half on its own copy of the net's buffer; a register that the tree
@@ -388,12 +388,11 @@ foreach net [$block getNets] {
   dict set leaves [$net getName] [list [net_key $net] $flops [list $x0 $y0 $x1 $y1] 0]
 }
 set register_moves 0
-set port_parent_added {}
 set late_groups {}
 # Only registers this close to the specification's 50 ps take a leaf buffer of their own (1c)
-set late_floor 45.0
-# How far the hold out of a register may fall when it takes the net above its leaf: a port's
-# output path, which the hold repair below gives a delay cell
+set late_floor 40.0
+# How far the hold out of a register may fall when it takes a leaf buffer of its own (1c): a
+# port's output path, which the hold repair below gives a delay cell
 set parent_hold_floor 20.0
 # TRIM_REGISTER_TAPS=0 leaves every register's clock pin where it is (1b and 1d), for comparison
 if {[info exists ::env(TRIM_REGISTER_TAPS)] && !$::env(TRIM_REGISTER_TAPS)} {
@@ -445,63 +444,28 @@ foreach name $port_names {
     set best $leaf
     set best_cost $new_cost
   }
-  # A late register with no leaf around it to serve may take the net above its own leaf, tapped
-  # beside the leaf buffer (a stub of at most 20 um, four registers a net at most), which its leaf
-  # buffer's input stands for. On top run 36 the L2 write strobe registers of the combiner's output
-  # gate stayed 53 to 58 ps late at SS with no leaf of their gating around them, and sign-off read
-  # 52.3 ps at 21 port registers. The hold out of the register may fall to -20 ps,
-  # since the hold repair below follows and a delay cell on its output path serves.
-  set best_parent 0
+  # A late register over 40 ps from the mean that no leaf around it serves is kept for a leaf
+  # buffer of its own on the net above its leaf (1c). On top run 36 the L2 write registers of the
+  # combiner's output gate stayed 50 to 58 ps late at SS with no leaf of their gating around them,
+  # and sign-off read 52.3 ps at 21 port registers. Taken straight onto the net above, as a first
+  # trial of this stage did (top run 37's first final layout), the registers read 74 to 146 ps of
+  # clock slew at TT at 14 pins: that net is long and its buffer drives leaf buffers.
   set parent_note "no net above"
   set leaf_driver [net_driver $own]
-  if {$dev_ss > $skew_goal && $leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+  if {$best eq "" && $dev_ss > $skew_goal && $leaf_driver ne "NULL" &&
+      [string match BUF* [[$leaf_driver getMaster] getName]]} {
     set input [$leaf_driver findITerm A]
     set parent [$input getNet]
-    lassign [$input getAvgXY] - px py
     lassign [$clock_iterm getAvgXY] - cx cy
-    set stub [expr {(abs($px - $cx) + abs($py - $cy)) / 1000.0}]
-    set taken [expr {[dict exists $port_parent_added [$parent getName]] ? [dict get $port_parent_added [$parent getName]] : 0}]
-    if {$stub > 20.0} {
-      set parent_note [format "net above %.1f um away" $stub]
+    if {$cost > $late_floor} {
       lassign [mids [sta_pin $input]] up_ss up_ff
-      if {$cost > $late_floor} {
-        dict lappend late_groups [$parent getName] [list $flop $cx $cy $slacks $dev_ss $dev_ff $up_ss $up_ff $name]
-      }
-    } elseif {$taken >= 4} {
-      set parent_note "net above has taken four"
-      lassign [mids [sta_pin $input]] up_ss up_ff
-      if {$cost > $late_floor} {
-        dict lappend late_groups [$parent getName] [list $flop $cx $cy $slacks $dev_ss $dev_ff $up_ss $up_ff $name]
-      }
+      dict lappend late_groups [$parent getName] [list $flop $cx $cy $slacks $dev_ss $dev_ff $up_ss $up_ff $name]
+      set parent_note "kept for a leaf buffer of its own"
     } else {
-      lassign [mids [sta_pin $input]] up_ss up_ff
-      set new_ss [expr {$up_ss - $mean_ss}]
-      set new_ff [expr {$up_ff - $mean_ff}]
-      set new_cost [expr {max(abs($new_ss), abs($new_ff))}]
-      lassign $slacks d_setup d_hold q_setup q_hold
-      set shift_ss [expr {$new_ss - $dev_ss}]
-      set shift_ff [expr {$new_ff - $dev_ff}]
-      set parent_note [format "net above %.1f/%.1f ps from the mean" $new_ss $new_ff]
-      if {$new_cost >= $best_cost - 2.0} {
-        append parent_note ", no better"
-      } elseif {!($d_setup + $shift_ss >= $setup_guard && $d_hold - $shift_ff >= $hold_guard &&
-                  $q_setup - $shift_ss >= $setup_guard && $q_hold + $shift_ff >= -$parent_hold_floor)} {
-        append parent_note ", refused by slack"
-      } else {
-        set best $parent
-        set best_cost $new_cost
-        set best_parent 1
-      }
+      set parent_note "under 40 ps"
     }
   }
-  if {$best ne "" && $best_parent} {
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-    dict incr port_parent_added [$best getName]
-    incr register_moves
-    trim_note [format "register %s: clock from %s above its leaf, %.1f ps from the mean estimated (was %.1f)" $name \
-      [$best getName] $best_cost $cost]
-  } elseif {$best ne ""} {
+  if {$best ne ""} {
     $clock_iterm disconnect
     $clock_iterm connect $best
     lassign [dict get $leaves [$best getName]] leaf_key count box added
@@ -513,12 +477,11 @@ foreach name $port_names {
     trim_note [format "register %s: %.1f ps from the mean, no leaf of its gating around it serves (%d leaves of its gating around it, slacks %.1f/%.1f/%.1f/%.1f; %s)" $name $cost $near {*}$slacks $parent_note]
   }
 }
-# 1c. Late port registers over 45 ps from the mean that the net above their leaf could not take,
-# since it had taken four or lay over 20 um away, get a leaf buffer of their own on that net: groups of at most eight
-# registers within 20 um along x of the latest not yet taken, a BUFx4 at each group's centre, six
-# a net at most. On a trial of this stage on top run 36's ECO database, 143 late registers found
-# the net above their leaf full, and those nets stood 14 to 16 ps before the mean at SS where
-# their registers came 50 to 57 ps after it. A BUFx4 with its
+# 1c. Late port registers over 40 ps from the mean that no leaf around them serves get a leaf
+# buffer of their own on the net above their leaf: groups of at most eight registers within 20 um
+# along x of the latest not yet taken, a BUFx4 at each group's centre, eight a net at most. On a
+# trial of this stage on top run 36's ECO database, the nets above stood 14 to 16 ps before the
+# mean at SS where their registers came 50 to 57 ps after it. A BUFx4 with its
 # group is taken as 25 ps at SS and 14 ps at FF; a register whose guards the shift would break
 # stays where it is.
 set late_buffers 0
@@ -542,11 +505,11 @@ foreach parent_name [dict keys $late_groups] {
   }
   set allowed [lsort -real -decreasing -index 4 $allowed]
   # Each group forms around the latest register not yet taken: it and the others within 20 um
-  # along x of it, eight at most; six groups a net at most
+  # along x of it, eight at most; eight groups a net at most
   set taken {}
   set groups 0
   foreach seed $allowed {
-    if {$groups >= 6} break
+    if {$groups >= 8} break
     set seed_name [lindex $seed 8]
     if {[dict exists $taken $seed_name]} continue
     set group {}
