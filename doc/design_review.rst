@@ -474,7 +474,7 @@ Review of the request-order and full-cover change
 The slice's RTL changed after the first full pass (b14c600), and the
 constraints and flow with it (9f38158, 20dea2a). Cases 1 to 5 fail on the
 design before the change; case 6 was found on the change's layout, slice
-run 23, on which top run 35 was built.
+run 23, on which top run 35 was built; case 7 on top run 36.
 
 .. list-table::
    :header-rows: 1
@@ -526,8 +526,8 @@ run 23, on which top run 35 was built.
      - moderate
      - The slice's hold stage repairs hold to 10 ps at FF on the ECO's
        extracted wires (f94165a). Flat timing on slice run 25 and top run
-       36 shows no hold miss inside a slice; its misses all cross the slice
-       boundary (runs record Top run 36).
+       37 meets hold at FF in both modes, inside the slices and across
+       their boundary (case 7).
      - ``make flat-timing`` in shift at FF
    * - 6
      - The slice's floorplan sized its core from the netlist's area, so a
@@ -538,3 +538,16 @@ run 23, on which top run 35 was built.
        (18,400 um2) and top run 36 (170,061 um2) are laid out on it and
        pass sign-off's goals.
      - signoff ``goals``; ``make check-floorplan``
+   * - 7
+     - The slice's timing models carry its own paths without the 5% derate
+       and give each output one clock-to-output arc, from the late clock.
+       Flat timing on top run 36 read a scan input 14.9 ps and a slice
+       output 13.1 ps worse in hold than the models gave (-6.4 ps and -1.0
+       ps at FF), while sign-off on the models passed.
+     - serious
+     - Both top SDCs give the slices' clock pins 25 ps of hold and 55 ps of
+       setup uncertainty and the models an early derate of 0.89, only where
+       the slices are hardened blocks (e796117). Top run 37, laid out with
+       them, meets hold across the boundary in flat timing (+10.9 ps at FF
+       or more).
+     - ``make flat-timing`` (boundary items)

@@ -93,3 +93,10 @@ threads: 17 of 17 steps in 905 s. At 90a4799 (the records of slice run 25
 and top run 36), with nothing beside it: 17 of 17
 steps in 799 s (top_function 799 s wall time of its lane, slice_function
 444 s, scan_selftest 191 s).
+
+At bea601b (the top SDCs' slice boundary margins, the trim's changes, the
+pending row of top run 37), on a clean clone with an empty HOME, CI_CORES=8
+and nice 15, beside the top's sign-off run (-j 9) and the own checks on top
+run 37: 17 of 17 steps in 1,614 s (top_function 1,614 s wall time of its
+lane, slice_function 1,295 s, scan_selftest 217 s). The commits after it
+change records and documents only.

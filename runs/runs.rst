@@ -115,6 +115,10 @@ slice     25    b14c600         final        +3.1      0         +12.4     \-   
 top       36    e09b4c6         global route -37.4     -52.8     +9.9      \-         \-    \-       rop_top_run36
 top       36    e09b4c6         detail route -46.8     -1,279.6  -4.3      \-         0     \-       rop_top_run36
 top       36    e09b4c6         touch, final +0.8      0         +5.2      \-         0     \-       rop_top_run36
+top       37    20b3fa4         global route -24.0     -40.3     +10.0     \-         \-    \-       rop_top_run37
+top       37    20b3fa4         detail route -39.6     -2,170.7  -1.0      \-         0     \-       rop_top_run37
+top       37    20b3fa4         final (1st)  -7.0      -17.5     +5.0      \-         \-    \-       rop_top_run37
+top       37    194e58e         touch, final +2.7      0         +5.0      \-         0     \-       rop_top_run37
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -317,3 +321,8 @@ Top run 36 is the top on slice run 25: its stages through detailed routing
 on the views of the slice's first final layout, the rest on the signed-off
 slice's views (``rop_top_run36``). ``SIGNOFF OPEN rop_top``: only clock slew
 at TT and port-register skew at SS are open.
+
+Top run 37 is ``make top`` on the committed flow from the floorplan on slice
+run 25's views, its trim and later stages run twice (``rop_top_run37``):
+clock slew at TT and flat timing pass, port-register skew at SS is worse
+than on run 36.

@@ -23,17 +23,17 @@ rop_top,bench_fragments_per_kcycle,1940
 rop_top,bench_max_wait,39
 rop_top,bench_window_end_ns,6599
 rop_top,bench_window_start_ns,929
-rop_top,cell_area_um2,6155.49
+rop_top,cell_area_um2,6228.01
 rop_top,core_area_um2,168176
 rop_top,die_area_um2,170061
 rop_top,excepted_endpoints,490
 rop_top,exceptions,14
-rop_top,hold_slack_ns,0.005176
+rop_top,hold_slack_ns,0.005021
 rop_top,max_delays_ns,1
 rop_top,period_ns,1
-rop_top,power_mw,232.87
-rop_top,setup_slack_ns,0.00079
+rop_top,power_mw,30.3905
+rop_top,setup_slack_ns,0.002658
 rop_top,synth_cells,23033
 rop_top,throughput_ratio,0.97
 rop_top,timed_endpoints,36690
-rop_top,wire_length_um,935725
+rop_top,wire_length_um,936535
