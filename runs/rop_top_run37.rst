@@ -148,7 +148,11 @@ clocks), 4,400 s to its last check. The check lines are in
   ``rop_slice``. ``make top`` wrote the slice's GDS again at 00:05 from the
   same database, since its rule follows the date of ``stream.py``, which the
   fresh checkout had renewed; slice run 25's sign-off had judged the earlier
-  file. The slice's sign-off was then run again on the new file (below).
+  file. ``signoff run signoff/rop_slice.toml --record -j 8`` then judged
+  the new file: ``SIGNOFF PASS rop_slice``, 28 passed, the same figures as
+  slice run 25's first sign-off (934 s). ``signoff run
+  signoff/rop_top.toml --only levels`` (``build/signoff/rop_top_levels``)
+  then passed; the top's whole run was not repeated.
   Since the slices' power counts only through that check, the power figure
   of this run (30.39 mW, the top's cells and SRAMs) leaves them out.
 

@@ -22,8 +22,9 @@ b14c600) sends a block's close on the request channel before any of its
 beats, and lets a full cover update its slot in the cycle of an answer.
 
 - Slice, slice run 25 (`runs/rop_slice_run25.rst`): `SIGNOFF PASS
-  rop_slice` (28 passed; `signoff run signoff/rop_slice.toml --record -j 3`,
-  `build/signoff/rop_slice`). Slice run 24's layout (flow of 3299038, `make
+  rop_slice` (28 passed; `signoff run signoff/rop_slice.toml --record -j 8`
+  on the GDS that `make` wrote again, `build/signoff/rop_slice`; first
+  signed off at `-j 3`). Slice run 24's layout (flow of 3299038, `make
   final-slice THREADS=12` from the floorplan) with the hold stage of
   f94165a and the final stage's threshold swap of 939c353: setup +3.1 ps at
   SS, hold +12.4 ps at FF in both modes, clock slew 50.7 ps at TT, outline
@@ -41,7 +42,10 @@ beats, and lets a full cover update its slot in the cycle of an answer.
   registers; TT and FF pass), worse than top run 36's 52.3 ps at 21.
   Failed: `levels`, since `make` wrote the slice's GDS again from the same
   database after slice run 25's sign-off (its rule follows a script's date);
-  the slice's sign-off was run again on that file afterwards (SLICE_RERUN).
+  the slice's sign-off was run again on that file afterwards (`SIGNOFF PASS
+  rop_slice`, same figures, 934 s at `-j 8`), and `signoff run
+  signoff/rop_top.toml --only levels` then passed; the top's whole sign-off
+  was not run again.
 - Flat timing (`make flat-timing`) passes in both modes on slice run 25 and
   top run 37: hold +5.0 ps at FF in func and in shift, and across the slice
   boundary +10.9 ps at FF or more, where top run 36 read -1.0 and -6.4 ps.
@@ -114,8 +118,8 @@ the own checks on them, unless it names another run.
   run one by one (the top's sign-off with `--record`, `make flat-timing`,
   `check-cells`, `sim-scan-rop_top`, `sim-workload`, `ir-shift`,
   `check-floorplan`, `handoff`, `pin-order`, all passing but `check-cells`
-  at the slice); the slice's sign-off and scan run are slice run 25's, and
-  `sim-reset4` ran in the CI dry run.
+  at the slice; the slice's sign-off run again); the slice's scan run is
+  slice run 25's, and `sim-reset4` ran in the CI dry run.
 - Top run 37's stages up to the trim ran at 10 threads and the rest at 12;
   `make top` at one thread count may give a slightly different layout.
 
