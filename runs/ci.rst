@@ -98,5 +98,8 @@ At bea601b (the top SDCs' slice boundary margins, the trim's changes, the
 pending row of top run 37), on a clean clone with an empty HOME, CI_CORES=8
 and nice 15, beside the top's sign-off run (-j 9) and the own checks on top
 run 37: 17 of 17 steps in 1,614 s (top_function 1,614 s wall time of its
-lane, slice_function 1,295 s, scan_selftest 217 s). The commits after it
-change records and documents only.
+lane, slice_function 1,295 s, scan_selftest 217 s). At c85d3db (the records
+of top run 37 and the slice's second sign-off), with nothing beside it: 17 of
+17 steps in 790 s (top_function 790 s wall time of its lane, slice_function
+450 s, scan_selftest 171 s); the commit after it changes only this file and
+the README's CI row.

@@ -81,7 +81,7 @@ the own checks on them, unless it names another run.
 | Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run on the final netlists (`make sim-workload`) also reads 1.940 a cycle and passes |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%, slice run 25; top 90.0%, control 85.0%, six survivors listed in `runs/rop_top_run37.rst`; lines 99.8% and 99.0%, branches 98.9% and 98.2%) |
-| CI | about 20 minutes | 17 of 17 steps in 1,614 s on a clean clone with an empty HOME at bea601b, on 8 cores beside the top's sign-off run (`runs/ci.rst`) |
+| CI | about 20 minutes | 17 of 17 steps in 790 s on a clean clone with an empty HOME at c85d3db, with nothing beside it (`runs/ci.rst`) |
 
 ## Open
 
