@@ -20,11 +20,16 @@ set rounds 4
 load_stage_corners $build_dir/7_2_eco.odb {SS FF}
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
 if {![file exists $build_dir/7_2_eco.spef]} {
   utl::error FLW 730 "missing input: $build_dir/7_2_eco.spef"
 }
+# The parasitics are read ahead of the constraints as well as after, so that the port budgets count
+# from the routed mean clock arrival, as in sign-off and the final stage
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_2_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/7_2_eco.spef
 }
@@ -51,6 +56,104 @@ if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_buffer_re
   utl::warn FLW 731 "setup repair stopped: $message"
 }
 set_dont_use $dont_use_cells
+
+# HOLD CELL RECOVERY
+# The global route repairs hold with a 20 ps margin on estimated wires, and does so almost wholly
+# with HB4 delay cells, 6,779 of slice run 25's 6,785 hold cells at about 45 ps each at FF. On the
+# ECO's extracted wires the paths through them read 52 ps of hold slack at FF at the median, and
+# the hold cells made 8.14% of the cell area. Here each such cell, the most slack first, takes the
+# smallest delay cell of the same pins that leaves every path through it recover_margin of hold at
+# FF, the global route's own margin, now read on extracted wires; setup through it at SS may not
+# fall under recover_setup unless it was under already, and no pin that it drives may pass
+# recover_slew at SS. It stops once the hold cells are under recover_target percent of the cell
+# area, so that fewer nets are routed again. A smaller delay cell has the same pins and so keeps
+# its extracted wires in this session. In a trial on slice run 24's ECO database, taking every cell
+# it could, 6,244 cells went smaller (3,696 to HB1) and the share fell to 5.45%.
+set recover_margin 20.0
+set recover_setup 10.0
+set recover_slew 150.0
+set recover_target 7.0
+set recover_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc master_area {master} {
+  global dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+proc load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set logic_area 0.0
+set hold_area 0.0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [master_area $master]
+  set logic_area [expr {$logic_area + $area}]
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set hold_area [expr {$hold_area + $area}]
+  if {[lsearch $recover_cells [$master getName]] <= 0} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  if {$slack eq "" || $slack eq "INF" || $slack < $recover_margin + 5.0} continue
+  lappend candidates [list [$inst getName] $slack]
+}
+if {$logic_area <= 0.0} {
+  utl::error FLW 736 "no logic cells found"
+}
+set recover_log [open $build_dir/reports/hold_recovery.txt w]
+puts $recover_log [format "# Hold cell recovery (flow/slice/hold.tcl): hold cells %.1f um2 of %.1f um2 (%.2f%%), %d with %.0f ps of hold or more" \
+  $hold_area $logic_area [expr {100.0 * $hold_area / $logic_area}] [llength $candidates] [expr {$recover_margin + 5.0}]]
+set recovered 0
+set saved 0.0
+set swaps {}
+foreach entry [lsort -real -decreasing -index 1 $candidates] {
+  if {100.0 * ($hold_area - $saved) / $logic_area < $recover_target} break
+  lassign $entry name slack
+  set inst [get_cells $name]
+  set output [get_pins $name/Y]
+  set net [get_nets -of_objects $output]
+  set db_inst [$block findInst $name]
+  set old [[$db_inst getMaster] getName]
+  set setup_before [get_property $output slack_max]
+  set kept $old
+  foreach cell [lrange $recover_cells 0 [expr {[lsearch $recover_cells $old] - 1}]] {
+    replace_cell $inst $cell
+    set hold [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    if {$hold >= $recover_margin && ($setup >= $recover_setup || $setup >= $setup_before) &&
+        [load_slew $net] <= $recover_slew} {
+      set kept $cell
+      break
+    }
+  }
+  if {$kept eq $old} {
+    replace_cell $inst $old
+    continue
+  }
+  incr recovered
+  set saved [expr {$saved + [master_area [[ord::get_db] findMaster $old]] - [master_area [[ord::get_db] findMaster $kept]]}]
+  dict incr swaps "$old to $kept"
+  puts $recover_log [format "%s %s %s %.1f %.1f" $name $old $kept $slack [get_property $output slack_min]]
+}
+set recover_text [format "%d hold cells made smaller, %.1f um2 saved, hold cells now %.2f%% of the cell area (%s)" \
+  $recovered $saved [expr {100.0 * ($hold_area - $saved) / $logic_area}] [join [lmap {k v} $swaps {format "%s: %d" $k $v}] ", "]]
+puts $recover_log "# $recover_text"
+close $recover_log
+utl::info FLW 737 $recover_text
+report_into hold_recovered.txt {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # HOLD
 set hold_log [open $build_dir/reports/hold_cells.txt w]
