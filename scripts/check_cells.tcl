@@ -52,6 +52,7 @@ set vt_counts {R 0 L 0 SL 0}
 set unknown_vt {}
 set hold_names {}
 set hold_area 0.0
+set repair_count 0
 set not_buffers {}
 set physical 0
 foreach inst [$block getInsts] {
@@ -76,8 +77,12 @@ foreach inst [$block getInsts] {
     lappend unknown_vt "[$inst getName] ([$master getName])"
   }
 
-  # Hold repair names each buffer that it inserts hold<N>
+  # Hold repair names each buffer that it inserts hold<N>; the slice's hold stage names its delay
+  # cells slice_hold_<N>, and the top's trim its shift hold delay cells trim_shift_<N>
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr repair_count
+  }
+  if {[regexp {^(hold[0-9]+|slice_hold_[0-9]+|trim_shift_[0-9]+)$} [$inst getName]]} {
     if {[regexp {^(BUF|HB)} [$master getName]]} {
       lappend hold_names [$inst getName]
       set hold_area [expr {$hold_area + $area}]
@@ -96,7 +101,7 @@ set share [percent $hold_area $logic_area]
 result [expr {$logic_count > 0 && $share < $hold_limit}] "hold buffers" \
   "$hold_count cells, [format %.1f $hold_area] um2, [format %.2f $share]% of the cell area (under $hold_limit%)"
 result [expr {![llength $not_buffers]}] "hold names" \
-  [expr {[llength $not_buffers] ? "named like hold buffers but not buffers: [join [lrange $not_buffers 0 5] {, }]" : "every hold<N> instance is a buffer or delay cell"}]
+  [expr {[llength $not_buffers] ? "named like hold buffers but not buffers: [join [lrange $not_buffers 0 5] {, }]" : "every hold cell is a buffer or delay cell"}]
 
 # The flow's logs say whether hold repair inserted anything. The database holds hold<N> cells
 # if and only if it did, so that a change in the repair's naming cannot hide them from the share
@@ -118,8 +123,8 @@ if {$logs ne ""} {
     close $channel
   }
   if {$found == [llength $logs]} {
-    result [expr {($hold_count > 0) == ($inserted > 0)}] "hold log" \
-      "the flow's logs report $inserted inserted (RSZ-0032), the database holds $hold_count hold<N> cells"
+    result [expr {($repair_count > 0) == ($inserted > 0)}] "hold log" \
+      "the flow's logs report $inserted inserted (RSZ-0032), the database holds $repair_count hold<N> cells"
   }
 } else {
   puts "INFO $level: no flow log given, so the hold buffer count is not compared with the flow's"

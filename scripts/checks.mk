@@ -393,7 +393,7 @@ test-closing-checks:
 	$(call expect_failure,check-cells on tests/cases/check_cells_bad.tcl,$(CLOSING_SELFTEST)/cells.out,\
 	  check-cells CELLS_BUILD=$(CLOSING_SELFTEST)/cells CELLS_LEVELS=rop_slice \
 	  FINAL_SLICE_ODB=$(CLOSING_SELFTEST)/cells.odb CELLS_SLICE_LOGS=tests/cases/check_cells_bad_flow.txt,\
-	  "FAIL rop_slice: cell classes" "FAIL rop_slice: hold buffers" "FAIL rop_slice: hold names" \
+	  "FAIL rop_slice: cell classes" "FAIL rop_slice: hold buffers: 34 cells" "FAIL rop_slice: hold names" \
 	  "FAIL rop_slice: hold log" "FAIL rop_slice: SLVT")
 	$(call expect_failure,check-cells without a database,$(CLOSING_SELFTEST)/cells_missing.out,\
 	  check-cells CELLS_BUILD=$(CLOSING_SELFTEST)/cells CELLS_LEVELS=rop_top \

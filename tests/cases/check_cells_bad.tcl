@@ -15,6 +15,11 @@ for {set i 1} {$i <= 30} {incr i} {
   add_inst HB4xp67_ASAP7_75t_R "hold$i" [expr {3 + ($i % 20) * 0.6}] [expr {20 + ($i / 20) * 0.27}]
 }
 add_inst INVx2_ASAP7_75t_R hold31 20 25
+# Delay cells of the slice's hold stage and of the top's trim count as hold cells too: 34 in all
+add_inst HB1xp67_ASAP7_75t_R slice_hold_0 15 22
+add_inst HB1xp67_ASAP7_75t_R slice_hold_1 16 22
+add_inst HB1xp67_ASAP7_75t_R trim_shift_0 17 22
+add_inst HB1xp67_ASAP7_75t_R trim_shift_1 18 22
 
 # A cell of no known threshold voltage
 set library [odb::dbLib_create $db custom $tech]
