@@ -39,5 +39,9 @@ orphans = [c.name for c in streamed.each_cell() if c.name != design and c.parent
 if orphans:
     raise RuntimeError("orphan cells: " + " ".join(orphans))
 
-streamed.write(gds_file)
+# No time stamps, so that the same DEF always streams to the same bytes and a GDS
+# that sign-off has judged stays the same when make writes it again
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(gds_file, save_options)
 print("wrote %s, %d cells" % (gds_file, streamed.cells()))
