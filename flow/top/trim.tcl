@@ -9,8 +9,8 @@ source [file dirname [info script]]/../common/eco_route.tcl
 #     all registers at every corner. The tree stage balances them on placement estimates; routed,
 #     the combiner's output registers came 34 to 65 ps late at SS on top run 31. A clock gate whose
 #     registers are nearly all port registers takes its clock from further up its own branch, and a
-#     register still outside takes a leaf of the same gating around it, or, where late, a leaf
-#     buffer of its own on the net above its leaf. Each move keeps the setup and hold slack of the paths into and out of the
+#     register still outside takes a leaf of the same gating around it, or, where late, its leaf
+#     buffer and the buffers above it take a faster threshold of the same outline. Each move keeps the setup and hold slack of the paths into and out of the
 #     moved registers. A register or SRAM that launches a setup miss may take an earlier leaf the
 #     same way, or the net above its own leaf. A clock net whose registers are over the clock slew
 #     goal is split in two, each half on its own copy of the net's buffer; a register that the tree
@@ -388,11 +388,11 @@ foreach net [$block getNets] {
   dict set leaves [$net getName] [list [net_key $net] $flops [list $x0 $y0 $x1 $y1] 0]
 }
 set register_moves 0
-set late_groups {}
-# Only registers this close to the specification's 50 ps take a leaf buffer of their own (1c)
+set late_flops {}
+# Only registers this close to the specification's 50 ps have their clock buffers swapped (1c)
 set late_floor 40.0
-# How far the hold out of a register may fall when it takes a leaf buffer of its own (1c): a
-# port's output path, which the hold repair below gives a delay cell
+# How far the hold out of a register may fall when its clock buffers are swapped (1c): a port's
+# output path, which the hold repair below gives a delay cell
 set parent_hold_floor 20.0
 # TRIM_REGISTER_TAPS=0 leaves every register's clock pin where it is (1b and 1d), for comparison
 if {[info exists ::env(TRIM_REGISTER_TAPS)] && !$::env(TRIM_REGISTER_TAPS)} {
@@ -444,26 +444,13 @@ foreach name $port_names {
     set best $leaf
     set best_cost $new_cost
   }
-  # A late register over 40 ps from the mean that no leaf around it serves is kept for a leaf
-  # buffer of its own on the net above its leaf (1c). On top run 36 the L2 write registers of the
-  # combiner's output gate stayed 50 to 58 ps late at SS with no leaf of their gating around them,
-  # and sign-off read 52.3 ps at 21 port registers. Taken straight onto the net above, as a first
-  # trial of this stage did (top run 37's first final layout), the registers read 74 to 146 ps of
-  # clock slew at TT at 14 pins: that net is long and its buffer drives leaf buffers.
-  set parent_note "no net above"
-  set leaf_driver [net_driver $own]
-  if {$best eq "" && $dev_ss > $skew_goal && $leaf_driver ne "NULL" &&
-      [string match BUF* [[$leaf_driver getMaster] getName]]} {
-    set input [$leaf_driver findITerm A]
-    set parent [$input getNet]
-    lassign [$clock_iterm getAvgXY] - cx cy
-    if {$cost > $late_floor} {
-      lassign [mids [sta_pin $input]] up_ss up_ff
-      dict lappend late_groups [$parent getName] [list $flop $cx $cy $slacks $dev_ss $dev_ff $up_ss $up_ff $name]
-      set parent_note "kept for a leaf buffer of its own"
-    } else {
-      set parent_note "under 40 ps"
-    }
+  # A late register over 40 ps from the mean that no leaf around it serves is kept for 1c. On top
+  # run 36 the L2 write registers of the combiner's output gate stayed 50 to 58 ps late at SS with
+  # no leaf of their gating around them, and sign-off read 52.3 ps at 21 port registers.
+  set parent_note "under 40 ps"
+  if {$best eq "" && $dev_ss > $late_floor} {
+    lappend late_flops [list $name $dev_ss]
+    set parent_note "kept for faster clock buffers"
   }
   if {$best ne ""} {
     $clock_iterm disconnect
@@ -477,74 +464,89 @@ foreach name $port_names {
     trim_note [format "register %s: %.1f ps from the mean, no leaf of its gating around it serves (%d leaves of its gating around it, slacks %.1f/%.1f/%.1f/%.1f; %s)" $name $cost $near {*}$slacks $parent_note]
   }
 }
-# 1c. Late port registers over 40 ps from the mean that no leaf around them serves get a leaf
-# buffer of their own on the net above their leaf: groups of at most eight registers within 20 um
-# along x of the latest not yet taken, a BUFx4 at each group's centre, eight a net at most. On a
-# trial of this stage on top run 36's ECO database, the nets above stood 14 to 16 ps before the
-# mean at SS where their registers came 50 to 57 ps after it. A BUFx4 with its
-# group is taken as 25 ps at SS and 14 ps at FF; a register whose guards the shift would break
-# stays where it is.
-set late_buffers 0
-foreach parent_name [dict keys $late_groups] {
-  set parent [$block findNet $parent_name]
-  # The registers whose guards allow the shift, the latest first
-  set allowed {}
-  foreach member [dict get $late_groups $parent_name] {
-    lassign $member flop x y slacks dev_ss dev_ff up_ss up_ff name
-    set new_ss [expr {$up_ss + 25.0 - $mean_ss}]
-    set new_ff [expr {$up_ff + 14.0 - $mean_ff}]
-    set shift_ss [expr {$new_ss - $dev_ss}]
-    set shift_ff [expr {$new_ff - $dev_ff}]
-    lassign $slacks d_setup d_hold q_setup q_hold
-    if {!($d_setup + $shift_ss >= $setup_guard && $d_hold - $shift_ff >= $hold_guard &&
-          $q_setup - $shift_ss >= $setup_guard && $q_hold + $shift_ff >= -$parent_hold_floor)} {
-      trim_note [format "register %s: late, a leaf buffer of its own refused by slack (%.1f/%.1f ps estimated)" $name $new_ss $new_ff]
-      continue
-    }
-    lappend allowed $member
+# 1c. Late port registers over 40 ps from the mean that no leaf around them serves: their leaf
+# buffer, then the buffers above it up to the gate, take the SLVT or LVT cell of the same outline
+# and pins, so that the timer reads the new arrival on the extracted wires, which the new route of
+# the buffer's nets follows closely. A swap stays where it brings the port registers below it
+# closer to the mean and keeps the setup guard into and out of every register below, the hold
+# guard into them, and the hold out of them above -parent_hold_floor. Top run 37 gave such
+# registers new BUFx4 leaves on the net above instead: estimated at 25 ps at SS, they came 50 to
+# 67 ps after the mean once routed, since the new loads slowed the net above for every leaf on it.
+proc buffer_swap {inst} {
+  global block parent_hold_floor setup_guard hold_guard ports swap_tried
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavor] || [dict exists $swap_tried [$inst getName]]} {
+    return ""
   }
-  set allowed [lsort -real -decreasing -index 4 $allowed]
-  # Each group forms around the latest register not yet taken: it and the others within 20 um
-  # along x of it, eight at most; eight groups a net at most
-  set taken {}
-  set groups 0
-  foreach seed $allowed {
-    if {$groups >= 8} break
-    set seed_name [lindex $seed 8]
-    if {[dict exists $taken $seed_name]} continue
-    set group {}
-    foreach member $allowed {
-      if {[llength $group] == 8} break
-      if {[dict exists $taken [lindex $member 8]]} continue
-      if {abs([lindex $member 1] - [lindex $seed 1]) > 20 * [$block getDbUnitsPerMicron]} continue
-      lappend group $member
-      dict set taken [lindex $member 8] 1
+  dict set swap_tried [$inst getName] 1
+  set below [flops_below [[$inst findITerm Y] getNet]]
+  set port_flops {}
+  foreach flop $below {
+    if {[dict exists $ports [$flop getName]]} {
+      lappend port_flops $flop
     }
-    incr groups
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] trim_port_$late_buffers]
-    set output [odb::dbNet_create $block trim_port_net_$late_buffers]
-    $output setSigType CLOCK
-    set sx 0
-    set sy 0
-    foreach member $group {
-      set iterm [[lindex $member 0] findITerm CLK]
-      lassign [$iterm getAvgXY] - ix iy
-      incr sx $ix
-      incr sy $iy
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    incr late_buffers
-    incr register_moves [llength $group]
-    trim_note [format "%d late port registers take %s on %s: %s" [llength $group] [$buffer getName] $parent_name \
-      [join [lmap member $group {lindex $member 8}] " "]]
   }
+  if {![llength $port_flops]} {
+    return ""
+  }
+  lassign [flop_slacks $below] d_setup d_hold q_setup q_hold
+  set cost 0.0
+  foreach flop $port_flops {
+    lassign [deviation $flop] ss ff
+    set cost [expr {max($cost, abs($ss), abs($ff))}]
+  }
+  set sta_inst [get_cells [string map {\\ {}} [$inst getName]]]
+  # SLVT first; LVT where SLVT takes too much setup from the paths into the registers
+  foreach faster [expr {$flavor eq "R" ? {SL L} : {SL}}] {
+    set faster $stem$faster
+    if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+    replace_cell $sta_inst $faster
+    lassign [flop_slacks $below] new_d_setup new_d_hold new_q_setup new_q_hold
+    set new_cost 0.0
+    foreach flop $port_flops {
+      lassign [deviation $flop] ss ff
+      set new_cost [expr {max($new_cost, abs($ss), abs($ff))}]
+    }
+    set allowed [expr {$new_cost < $cost - 2.0 &&
+      ($new_d_setup >= $setup_guard || $new_d_setup >= $d_setup) &&
+      ($new_q_setup >= $setup_guard || $new_q_setup >= $q_setup) &&
+      ($new_d_hold >= $hold_guard || $new_d_hold >= $d_hold) && $new_q_hold >= -$parent_hold_floor}]
+    set text [format "%s to %s: %d registers below, %d on ports, worst %.1f ps from the mean (was %.1f); slacks in %.1f/%.1f, out %.1f/%.1f (were %.1f/%.1f, %.1f/%.1f)" \
+      [$inst getName] $faster [llength $below] [llength $port_flops] $new_cost $cost \
+      $new_d_setup $new_d_hold $new_q_setup $new_q_hold $d_setup $d_hold $q_setup $q_hold]
+    if {$allowed} {
+      # Same outline: the buffer stays put while the new cells are legalized
+      dict set ::eco_cells_before [$inst getName] [eco_cell_signature $inst]
+      trim_note "buffer $text"
+      return $faster
+    }
+    trim_note "  refused: $text"
+  }
+  # The arrivals are read from the timer's paths, which a query of slack brings up to date
+  replace_cell $sta_inst $master
+  sta::worst_slack_cmd max
+  return ""
 }
-trim_note "$late_buffers leaf buffers for late port registers"
+set buffer_swaps 0
+set swap_tried {}
+foreach entry [lsort -real -decreasing -index 1 $late_flops] {
+  lassign $entry name
+  set flop [$block findInst $name]
+  set net [[$flop findITerm CLK] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    lassign [deviation $flop] dev_ss dev_ff
+    if {max(abs($dev_ss), abs($dev_ff)) <= $late_floor} break
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[buffer_swap $driver] ne ""} {
+      incr buffer_swaps
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  lassign [deviation $flop] dev_ss dev_ff
+  trim_note [format "register %s: %.1f ps from the mean at SS after the buffer swaps (was %.1f)" $name $dev_ss [lindex $entry 1]]
+}
+trim_note "$buffer_swaps clock buffers swapped to a faster threshold for late port registers"
 lassign [port_spread] worst worst_name outside
 trim_note [format "port registers after %d gate and %d register moves: worst %.1f ps from the mean at %s, %d outside 50 ps (moved pins without wires)" \
   $gate_moves $register_moves $worst $worst_name $outside]
@@ -873,7 +875,12 @@ foreach gate [$block getInsts] {
   set out [[$gate findITerm GCLK] getNet]
   if {$out eq "NULL"} continue
   set below [flops_below $out]
-  set port_flops [lmap flop $below {expr {[dict exists $ports [$flop getName]] ? $flop : [continue]}}]
+  set port_flops {}
+  foreach flop $below {
+    if {[dict exists $ports [$flop getName]]} {
+      lappend port_flops $flop
+    }
+  }
   if {![llength $port_flops]} continue
   set earliest 0.0
   set after 0.0
