@@ -50,9 +50,9 @@ if [ $top_built = 1 ]; then
 fi
 
 # SIGN-OFF AND OWN CHECKS
-# Two lanes side by side once both levels are built: sign-off of the slice, then of the top (each
-# with SIGNOFF_JOBS workers), and the project's own checks one after another, which read the same
-# final databases and none of sign-off's output. Each lane writes its steps' lines into a summary
+# Three lanes side by side once both levels are built: sign-off of the slice, then of the top (each
+# with SIGNOFF_JOBS workers), and the project's own checks in two lanes, which read the same final
+# databases and none of sign-off's output. Each lane writes its steps' lines into a summary
 # of its own, gathered below.
 # Only SIGNOFF PASS passes a sign-off step; OPEN exits 0 but is not signed off
 judge() {
@@ -82,6 +82,15 @@ checks_lane() {
     step sim_reset4 make sim-reset4
     step sim_scan make sim-scan
     step flat_timing make flat-timing
+  fi
+  return $failed
+}
+# The shift drop reads the gate-level workload run's traces
+power_lane() {
+  summary=$log_dir/summary_power.txt
+  : > "$summary"
+  failed=0
+  if [ $top_built = 1 ]; then
     step sim_workload make sim-workload
     step ir_shift make ir-shift
   fi
@@ -91,9 +100,12 @@ signoff_lane > "$log_dir/lane_signoff.txt" 2>&1 &
 signoff_pid=$!
 checks_lane > "$log_dir/lane_checks.txt" 2>&1 &
 checks_pid=$!
+power_lane > "$log_dir/lane_power.txt" 2>&1 &
+power_pid=$!
 wait $signoff_pid || failed=$((failed + $?))
 wait $checks_pid || failed=$((failed + $?))
-cat "$log_dir/summary_signoff.txt" "$log_dir/summary_checks.txt" >> "$summary"
+wait $power_pid || failed=$((failed + $?))
+cat "$log_dir/summary_signoff.txt" "$log_dir/summary_checks.txt" "$log_dir/summary_power.txt" >> "$summary"
 
 echo "=== summary"
 cat "$summary"
