@@ -119,6 +119,8 @@ top       37    20b3fa4         global route -24.0     -40.3     +10.0     \-   
 top       37    20b3fa4         detail route -39.6     -2,170.7  -1.0      \-         0     \-       rop_top_run37
 top       37    20b3fa4         final (1st)  -7.0      -17.5     +5.0      \-         \-    \-       rop_top_run37
 top       37    194e58e         touch, final +2.7      0         +5.0      \-         0     \-       rop_top_run37
+slice     26    b14c600         hold stage   +6.7      0         +12.8     \-         0     \-       rop_slice_run26
+slice     26    b14c600         final        +2.2      0         +12.3     \-         0     \-       rop_slice_run26
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -326,3 +328,8 @@ Top run 37 is ``make top`` on the committed flow from the floorplan on slice
 run 25's views, its trim and later stages run twice (``rop_top_run37``):
 clock slew at TT and flat timing pass, port-register skew at SS is worse
 than on run 36.
+
+Slice run 26 continues run 24 from its ECO database once more, with a hold
+stage that makes the global route's HB4 hold cells smaller where the ECO's
+extracted wires leave them slack to spare (``rop_slice_run26``): hold cells
+7.09% of the cell area (run 25: 8.14%), ``SIGNOFF PASS rop_slice``.
