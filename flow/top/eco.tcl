@@ -152,6 +152,28 @@ while {1} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
+
+# The router's passes can stall on a few markers: top run 38's first ECO ended its twentieth pass
+# with 7 shorts between two repair nets and their neighbours. The signal nets named in the markers
+# lose their wires and are routed again, twice at most.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set channel [open $top_build/reports/eco_drc.rpt]
+  set names {}
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set names $name 1
+    }
+  }
+  close $channel
+  if {![dict size $names]} break
+  foreach name [dict keys $names] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::info FLW 499 "$violations violations, wires of [dict size $names] nets destroyed and routed again: [join [dict keys $names] " "]"
+  detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
 check_antennas -report_file $top_build/reports/eco_antenna.rpt
 
 # FILL
