@@ -153,24 +153,77 @@ while {1} {
 }
 set violations [drt::detailed_route_num_drvs]
 
-# The router's passes can stall on a few markers: top run 38's first ECO ended its twentieth pass
-# with 7 shorts between two repair nets and their neighbours. The signal nets named in the markers
-# lose their wires and are routed again, twice at most.
+# The router's passes can stall on a few markers: top run 38's first ECO ended its sixtieth pass
+# with 7 shorts on M2 and M3 among AO222x2 muxes packed below slice 1, and routing the nets named
+# in them again gave the same 7. Every cell within 1 um of a marker is legalized again with a
+# site of padding on each side and every other cell locked, and the nets of those cells are routed
+# again, twice at most. On that database it moved 20 of 89 cells, and 241 nets routed clean.
+proc drc_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    lappend markers [list $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
-  set channel [open $top_build/reports/eco_drc.rpt]
-  set names {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set names $name 1
+  set markers [drc_markers $top_build/reports/eco_drc.rpt]
+  if {[llength $markers] != $violations} {
+    utl::error FLW 489 "read [llength $markers] markers in reports/eco_drc.rpt for $violations violations"
+  }
+  global_route -start_incremental
+  set near {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach marker $markers {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= ($x0 - 1.0) * $dbu && [$box xMin] <= ($x1 + 1.0) * $dbu &&
+          [$box yMax] >= ($y0 - 1.0) * $dbu && [$box yMin] <= ($y1 + 1.0) * $dbu} {
+        dict set near [$inst getName] [$inst getLocation]
+        break
+      }
     }
   }
-  close $channel
-  if {![dict size $names]} break
-  foreach name [dict keys $names] {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $near [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  utl::info FLW 499 "$violations violations, wires of [dict size $names] nets destroyed and routed again: [join [dict keys $names] " "]"
+  set padded [get_cells [lmap name [dict keys $near] {string map {\\ {}} $name}]]
+  set_placement_padding -instances $padded -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  set nets {}
+  dict for {name location} $near {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 499 "$violations violations: $moved of [dict size $near] cells around them moved, [dict size $nets] nets routed again"
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $top_build/reports/eco_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
 }
