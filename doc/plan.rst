@@ -273,10 +273,13 @@ them to the window twice: at the tree stage on placement estimates, by leaf
 (a buffer of their own for an early leaf, the net above for a late one), and
 in the trim ECO on the routed and extracted top, where a register outside may
 take another leaf of its gating when it lies inside that leaf's extent (the
-estimate is then within a few ps of the routed arrival; top run 32). The
-combiner's output registers are the hard case: their setup from the entries
-wants them late, and their hold to the ports wants them no earlier (record
-Top run 33). Any clock edit in the trim is chosen on parasitics extracted
+estimate is then within a few ps of the routed arrival; top run 32). A late
+register that no leaf serves has its leaf buffer, and where that is not
+enough the buffers above it, swapped to the SLVT or LVT cell of the same
+outline, so that the timer reads the earlier arrival on the extracted wires.
+The combiner's output registers are the hard case: their setup from the
+entries wants them late, and their hold to the ports wants them no earlier
+(record Top run 33). Any clock edit in the trim is chosen on parasitics extracted
 before it, so a touch-up ECO follows it on the trim's own extracted
 parasitics (hold, setup by sizing, hold again, no clock edit; record Top run
 34). The repairs before it read the flow's constraints, in which the APB

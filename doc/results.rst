@@ -1,14 +1,16 @@
 Hold and IR results
 ===================
 
-These are the hold and static IR results of Carrollton-ROP on slice run 25
-(RTL b14c600, flow of 939c353) and top run 37 (flow of 194e58e, on slice run
-25's views), from each level's whole sign-off run (``build/signoff/rop_slice``,
-``build/signoff/rop_top``) and the project's own checks on the same
-databases. The slice is signed off (``SIGNOFF PASS rop_slice``); the top is
+These are the hold and static IR results of Carrollton-ROP on slice run 26
+(RTL b14c600, hold stage of cf27f41) and top run 37 (flow of 194e58e, on
+slice run 25's views), from each level's whole sign-off run
+(``build/signoff/rop_slice``, ``build/signoff/rop_top``) and the project's
+own checks. The slice is signed off (``SIGNOFF PASS rop_slice``); the top is
 not (``SIGNOFF FAIL rop_top``: port-register skew open, and the ``levels``
-check failed on a rewritten slice GDS, see the README). Flat timing meets
-hold in both modes.
+check failed on a rewritten slice GDS, see the README), and has no layout on
+slice run 26 yet. Flat timing, ``ir-shift`` and the top's figures are from
+slice run 25 and top run 37; slice runs 25 and 26 share every stage up to
+the ECO.
 
 Hold
 ----
@@ -21,16 +23,20 @@ levels, and so does flat timing (below).
 ========= ===== ======== ======== ======== ==============================================================
 Level     Mode  SS (ps)  TT (ps)  FF (ps)  Worst path at FF
 ========= ===== ======== ======== ======== ==============================================================
-slice     func  +41.1    +24.5    +12.4    ``u_table.block[431]`` into ``u_table.block[47]``'s SI
-slice     shift +41.1    +24.5    +12.4    the same path as in func
+slice     func  +38.2    +25.3    +12.3    ``u_table.block[431]`` into ``u_table.block[47]``'s SI
+slice     shift +38.2    +25.3    +12.3    the same path as in func
 top       func  +11.9    +9.3     +5.0     ``l2w_addr[12]`` into ``l2w_addr[13]``'s SI
 top       shift +11.9    +9.3     +5.0     the same path as in func
 ========= ===== ======== ======== ======== ==============================================================
 
-Hold buffers, as counted by ``make check-cells`` (cells named ``hold<N>``
-that the flow's hold repair inserted), take 8.14% of the slice's cell area
-(6,785 cells, 692.3 um2), over the 8% target, and 5.51% of the top's own
-cell area (3,368 cells, 343.4 um2).
+Hold cells, as counted by ``make check-cells`` (the hold repair's
+``hold<N>`` buffers and the delay cells of the slice's hold stage and the
+top's trim), take 7.09% of the slice's cell area (6,793 cells, 596.1 um2,
+slice run 26; 8.14% on slice run 25) and 5.51% of the top's own cell area
+(3,368 cells, 343.4 um2, top run 37), under the 8% target at both levels.
+The slice's hold stage gives the share back where the extracted wires
+allow: it makes each of the global route's HB4 hold cells with slack to
+spare as small as keeps 20 ps of hold at FF through it.
 
 Flat timing on both netlists (``make flat-timing``, extracted parasitics for
 every slice copy, ``build/checks/flat``) reads hold at the cells of both
@@ -57,13 +63,13 @@ workload run (``test=workload,seed=1``), with the supplies at their pins.
 ========= ==== ========= ========== ========
 Level     Rail Drop      Limit      Power
 ========= ==== ========= ========== ========
-slice     VDD  0.253%    0.4%       50.63 mW
-slice     VSS  0.245%    0.4%       50.63 mW
+slice     VDD  0.240%    0.4%       50.61 mW
+slice     VSS  0.264%    0.4%       50.61 mW
 top       VDD  1.175%    2.0%       \-
 top       VSS  1.178%    2.0%       \-
 ========= ==== ========= ========== ========
 
-The figures are each level's sign-off on slice run 25 and top run 37 (power
+The figures are each level's sign-off on slice run 26 and top run 37 (power
 at TT on the workload run). The top's power is left out: its run counted the
 slices' power only through the ``levels`` check, which failed there.
 

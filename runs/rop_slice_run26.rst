@@ -8,7 +8,10 @@ including the ECO (``7_2_eco.odb``) is run 24's, kept by its unchanged key;
 the hold stage, the final stage, GDS, reports and picture follow.
 ``SIGNOFF PASS rop_slice`` (29 passed; ``signoff run signoff/rop_slice.toml
 -j 3 --out build/signoff/rop_slice_early``, 2,048 s to its last check,
-beside the top's build).
+beside the top's build), and again inside ``make signoff THREADS=12
+SIGNOFF_JOBS=8 SIGNOFF_RECORD=1`` at dacfc30 (28 passed, the record check
+writing ``runs/signoff.csv``; 960 s, ``build/signoff/rop_slice``), with the
+same figures.
 
 .. image:: rop_slice_run26.png
 
@@ -62,12 +65,17 @@ counts the stage's own ``slice_hold_<N>`` delay cells too.
   (0.11%). The clock slew is that of run 25: 50.7 ps at TT
   (``u_table.block[354]_reg``), 57.5 at SS and 48.0 at FF.
 - ``wr_data[220]_reg/D`` reads 293.9 ps of slew at SS against the flow's own
-  290 ps limit (the kit's is 320 ps); it reads 293.6 ps on the ECO's database
-  before the hold stage, so the ECO left it. Not repaired.
+  290 ps limit (the kit's is 320 ps); it read 293.6 ps already after the hold
+  stage's sizing and recovery (``hold_recovered.txt``), and no recovered
+  cell drives it, since each keeps its loads under 150 ps. Whether run 25
+  had it was not read. Not repaired; sign-off's data slew check passes.
 - ``make check-cells CELLS_LEVELS=rop_slice`` passes: 6,793 hold cells, 596.1
   um2, 7.09% of the cell area.
 
-The sign-off's check lines are in ``rop_slice_run26_signoff.txt`` (its notes
-left out). Its mutation run left one mutant alive, the same as run 25's
-(``rop_clock_gate.sv`` line 9, a slot gate's clock inverted), and read 96.7%
-and 95.0% in control.
+The first sign-off's check lines are in ``rop_slice_run26_signoff.txt`` (its
+notes left out). Both mutation runs left one mutant alive, the same as run
+25's (``rop_clock_gate.sv`` line 9, a slot gate's clock inverted), and read
+96.7%; in control they read 95.0% and 100%. The GDS writer of 903a6aa
+writes no time stamps: streaming ``8_final.def`` a second time gave a file
+identical to ``8_final.gds`` byte for byte, so a fresh checkout that writes
+the GDS again leaves the judged file as it was.

@@ -121,6 +121,11 @@ top       37    20b3fa4         final (1st)  -7.0      -17.5     +5.0      \-   
 top       37    194e58e         touch, final +2.7      0         +5.0      \-         0     \-       rop_top_run37
 slice     26    b14c600         hold stage   +6.7      0         +12.8     \-         0     \-       rop_slice_run26
 slice     26    b14c600         final        +2.2      0         +12.3     \-         0     \-       rop_slice_run26
+top       38    6b9c304         clock tree   -15.5     -64.7     +9.2      \-         \-    \-       rop_top_run38
+top       38    6b9c304         global route -41.5     -43.3     +10.0     \-         \-    \-       rop_top_run38
+top       38    6b9c304         detail route -55.7     -2,478.1  -8.2      \-         0     \-       rop_top_run38
+top       38    dacfc30         ECO          \-        \-        \-        \-         7     \-       rop_top_run38
+top       38    88b9593         ECO          \-        \-        \-        \-         7     \-       rop_top_run38
 ========= ===== =============== ============ ========= ========= ========= ========== ===== ======== ==============================
 
 Hold is judged only at SS with ideal clocks before the clock tree, so it is no
@@ -333,3 +338,9 @@ Slice run 26 continues run 24 from its ECO database once more, with a hold
 stage that makes the global route's HB4 hold cells smaller where the ECO's
 extracted wires leave them slack to spare (``rop_slice_run26``): hold cells
 7.09% of the cell area (run 25: 8.14%), ``SIGNOFF PASS rop_slice``.
+
+Top run 38 is the top's build in ``make signoff`` on slice run 26's views
+(``rop_top_run38``): its ECO stage stopped with 7 routing markers among the
+steering lanes' AO222x2 muxes below slice 1, which neither routing their
+nets again nor legalizing the cells around them again with padding cleared
+inside the stage, so the top was not finished or judged.

@@ -5,18 +5,18 @@ rop_slice,bench_fragments_per_kcycle,1940
 rop_slice,bench_max_wait,39
 rop_slice,bench_window_end_ns,6599
 rop_slice,bench_window_start_ns,929
-rop_slice,cell_area_um2,8508.54
+rop_slice,cell_area_um2,8411.45
 rop_slice,core_area_um2,17246.9
 rop_slice,die_area_um2,18400.2
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.012405
+rop_slice,hold_slack_ns,0.012314
 rop_slice,period_ns,1
-rop_slice,power_mw,50.6272
-rop_slice,setup_slack_ns,0.003123
+rop_slice,power_mw,50.6066
+rop_slice,setup_slack_ns,0.002156
 rop_slice,synth_cells,48671
 rop_slice,timed_endpoints,42902
-rop_slice,wire_length_um,435778
+rop_slice,wire_length_um,435630
 rop_top,bench_cycles,8697
 rop_top,bench_decomp_lanes,16
 rop_top,bench_fragments_per_kcycle,1940

@@ -11,9 +11,9 @@ is signed off in functional mode and in staggered scan shift.
 
 ![rop_top, final layout](runs/rop_top_run37.png)
 
-The top's final layout (top run 37): the four slices in one row along the
-north edge, the top's logic in the band below them, and the metadata cache's
-three SRAMs at the bottom of the spine.
+The top's last final layout (top run 37): the four slices in one row along
+the north edge, the top's logic in the band below them, and the metadata
+cache's three SRAMs at the bottom of the spine.
 
 ## Status
 
@@ -21,105 +21,97 @@ The slice is signed off; the top is not. The RTL on main (slice RTL of
 b14c600) sends a block's close on the request channel before any of its
 beats, and lets a full cover update its slot in the cycle of an answer.
 
-- Slice, slice run 25 (`runs/rop_slice_run25.rst`): `SIGNOFF PASS
-  rop_slice` (28 passed; `signoff run signoff/rop_slice.toml --record -j 8`
-  on the GDS that `make` wrote again, `build/signoff/rop_slice`; first
-  signed off at `-j 3`). Slice run 24's layout (flow of 3299038, `make
-  final-slice THREADS=12` from the floorplan) with the hold stage of
-  f94165a and the final stage's threshold swap of 939c353: setup +3.1 ps at
-  SS, hold +12.4 ps at FF in both modes, clock slew 50.7 ps at TT, outline
-  18,400 um2. Its hold buffers take 8.14% of its cell area, over the 8%
-  target (`make check-cells`).
-- Top, top run 37 on slice run 25's views (`runs/rop_top_run37.rst`): `make
-  top` on the committed files from the floorplan to GDS (flow of 194e58e;
-  the stages before the trim from a first pass at 20b3fa4, whose keys they
-  share). `SIGNOFF FAIL rop_top` (27 passed; failed: levels;
-  open: clocks; `signoff run signoff/rop_top.toml --record -j 9`,
-  `build/signoff/rop_top`). Setup, hold, clock slew, DRC, LVS, IR, routing,
-  macros, crossings and the goals pass: setup +2.7 ps at SS, hold +5.0 ps at
-  FF in both modes, clock slew 59.5 ps at TT (top run 36: 90.1 ps). Open:
-  port-register skew 66.8 ps at SS against 50 ps (96 of 675, the L2 write
-  registers; TT and FF pass), worse than top run 36's 52.3 ps at 21.
-  Failed: `levels`, since `make` wrote the slice's GDS again from the same
-  database after slice run 25's sign-off (its rule follows a script's date);
-  the slice's sign-off was run again on that file afterwards (`SIGNOFF PASS
-  rop_slice`, same figures, 934 s at `-j 8`), and `signoff run
-  signoff/rop_top.toml --only levels` then passed; the top's whole sign-off
-  was not run again.
-- Flat timing (`make flat-timing`) passes in both modes on slice run 25 and
-  top run 37: hold +5.0 ps at FF in func and in shift, and across the slice
-  boundary +10.9 ps at FF or more, where top run 36 read -1.0 and -6.4 ps.
-  The top's SDCs now give the slices' clock pins the hold and setup that
-  their models leave out (`doc/integration.rst`).
-- `make sim-scan` passes on both final netlists (the slice's 16 chains; the
-  top with four slices, 72 chains of 634 to 1,015 flops; shift, capture and
-  shift); `make check-cells` passes at the top (5.51%) and fails at the
-  slice on hold buffers.
-- Every sign-off miss has a row in `signoff/pending` with its figure, run
-  and cause.
+- Slice, slice run 26 (`runs/rop_slice_run26.rst`): `SIGNOFF PASS
+  rop_slice` (28 passed; the sign-off inside `make signoff THREADS=12
+  SIGNOFF_JOBS=8 SIGNOFF_RECORD=1` at dacfc30, `build/signoff/rop_slice`).
+  Slice run 24's layout with the hold stage of cf27f41, which makes the
+  global route's HB4 hold cells smaller where the extracted wires leave them
+  slack: hold cells 7.09% of the cell area (`make check-cells` passes; slice
+  run 25: 8.14%), setup +2.2 ps at SS, hold +12.3 ps at FF in both modes,
+  clock slew 50.7 ps at TT, outline 18,400 um2.
+- Top: the top has no layout on slice run 26. `make top` on its views (top
+  run 38, `runs/rop_top_run38.rst`, the build step of the same `make
+  signoff`) stopped in the ECO stage with 7 routing markers in a field of
+  AO222x2 muxes below slice 1, so that `make signoff` judged only the slice
+  and skipped the own checks that read both levels. The last whole top
+  layout and sign-off are top run 37's, on slice run 25's views
+  (`runs/rop_top_run37.rst`): `SIGNOFF FAIL rop_top` (failed: levels, on a
+  rewritten slice GDS; open: port-register skew 66.8 ps at SS against 50
+  ps), with setup +2.7 ps at SS, hold +5.0 ps at FF in both modes, clock
+  slew 59.5 ps at TT, and DRC, LVS, IR, routing, macros, crossings and the
+  goals passing. Its figures below belong to a layout that `make` no longer
+  builds.
+- The trim now swaps the clock buffers of late port registers to a faster
+  threshold of the same outline (9cc424e), where top run 37's BUFx4 leaves
+  of their own came later once routed. It ran only as a dry run on top run
+  37's ECO database: worst port register 47.9 ps from the mean at SS in its
+  own estimate, none outside 50 ps (60.3 ps and 31 outside before it). No
+  layout has it yet.
+- Flat timing (`make flat-timing`) passed in both modes on slice run 25 and
+  top run 37 (hold +5.0 ps at FF in func and in shift); it was not run on
+  slice run 26, which has no top.
+- Every sign-off miss of the last top layout has a row in `signoff/pending`
+  with its figure, run and cause.
 - The last release, `v1.0` (7627965), has the slice signed off (slice run
   22) and the top not, on RTL that has both faults named above.
 
 ## Targets and results
 
-Every figure is from slice run 25 and top run 37, their sign-off runs and
-the own checks on them, unless it names another run.
+The slice's figures are slice run 26's, from its sign-off inside `make
+signoff` and the own checks on it. The top's are top run 37's, on slice run
+25's views, as are flat timing, `ir-shift`, `sim-scan` of the top and the
+gate-level workload run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup | met at SS, 5% OCV, 30 ps | met: slice +3.1 ps at SS, top +2.7 ps at SS, both modes; flat timing +2.7 ps at SS |
-| Hold | met at SS, TT and FF in both modes | met at both levels: slice +12.4 ps at FF, top +5.0 ps at FF; flat timing +5.0 ps at FF in both modes (`doc/results.rst`) |
-| Hold buffers | under 8% of cell area | **slice 8.14%** (6,785 cells, 692.3 um2), over; top 5.51% of its own cells (`make check-cells`) |
+| Setup | met at SS, 5% OCV, 30 ps | met: slice +2.2 ps at SS, top +2.7 ps at SS, both modes; flat timing +2.7 ps at SS |
+| Hold | met at SS, TT and FF in both modes | met at both levels: slice +12.3 ps at FF, top +5.0 ps at FF; flat timing +5.0 ps at FF in both modes (`doc/results.rst`) |
+| Hold buffers | under 8% of cell area | met: slice 7.09% (6,793 cells, 596.1 um2); top 5.51% of its own cells (`make check-cells`) |
 | Clock slew | 60 ps at TT | slice 50.7 ps; top 59.5 ps (0 of 8,129 clock pins over 60 ps) |
 | Port-register skew | 50 ps from the mean at every corner | slice passes (29.7 ps at SS); **top 66.8 ps at SS** (96 of 675, the L2 write registers and two input-stage registers), TT 48.7 ps and FF 40.8 ps pass |
 | Data slew | the kit's 320 ps | both levels pass, capacitance too |
 | `scan_en` delay | the tester's 2 ns stop around a change | 1,051.0 ps at SS to the last of 49,270 SE pins against the tree's 1.5 ns budget (`make flat-timing`) |
-| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.253% (50.63 mW), top 1.178%; `make ir-shift` at 1.25 times each workload's own power from the gate-level traces passes: slice 0.252% (func, VSS), top 1.468% (func, VSS), totals 1.464% on VDD and 1.468% on VSS against 3% |
+| IR drop | 3% at 1.25 times each workload's own power; 2.0% top, 0.4% slice | sign-off at the workload's own power: slice 0.264% (50.61 mW), top 1.178%; `make ir-shift` at 1.25 times each workload's own power from the gate-level traces passes (slice run 25, top run 37): slice 0.252% (func, VSS), top 1.468% (func, VSS), totals 1.464% on VDD and 1.468% on VSS against 3% |
 | DRC | the kit's deck, no marker | both levels pass |
 | Outline | frozen at RTL freeze: slice 18,401 um2, top 170,062 um2 | met: slice 18,400 um2, top 170,061 um2 |
 | Cells | the locked ceiling (52,000 a slice, 34,000 top) | slice 48,671 (sign-off's synthesized count), top 23,033 of its own; `size` passes at both levels |
 | Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run on the final netlists (`make sim-workload`) also reads 1.940 a cycle and passes |
-| Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
-| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%, slice run 25; top 90.0%, control 85.0%, six survivors listed in `runs/rop_top_run37.rst`; lines 99.8% and 99.0%, branches 98.9% and 98.2%) |
-| CI | about 20 minutes | 17 of 17 steps in 790 s on a clean clone with an empty HOME at c85d3db, with nothing beside it (`runs/ci.rst`) |
+| Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists of slice run 25 and top run 37: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
+| Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%, slice run 26; top 90.0%, control 85.0%, top run 37, six survivors, each equivalent or confined to behaviour the specification leaves free, see `runs/rop_top_run38.rst`; lines 99.8% and 99.0%, branches 98.9% and 98.2%) |
+| CI | about 20 minutes | CI_ROW |
 
 ## Open
 
-- Top: port-register skew at SS (above), the row in `signoff/pending`. The
-  trim's BUFx4 leaves for late port registers (194e58e) made it worse than
-  top run 36 (52.3 ps at 21 registers): routed, those leaves come later
-  than the trim's 25 ps estimate. They should go, and the late registers
-  need a tap whose arrival is read on wires; not done.
-- Slice hold buffers 8.14% against 8%: the global route's 20 ps hold
-  margin put them there; the hold stage after the ECO now repairs to 10 ps
-  on extracted wires, so that margin can come down, which needs a new slice
-  layout and a top on its views; not done.
-- The slice's hold stage reads its constraints before the parasitics, so
-  its margin on port paths counts from another reference register than
-  sign-off's (the final stage and its reports read them first).
+- Top: `make top` on slice run 26's views stops in the ECO stage with 7
+  routing markers among the steering lanes' AO222x2 muxes below slice 1
+  (top run 38). Routing the nets in them again (dacfc30) left them in
+  place. Legalizing the cells within 1 um of them again with padding and
+  routing their nets again cleared them in a session of its own on the
+  stopped database, but not inside the stage (88b9593, which the ECO stage
+  now carries). The top stages after the ECO, the top's sign-off and the own
+  checks on both levels have not run on slice run 26.
+- Top: port-register skew at SS on the last top layout (above), the row in
+  `signoff/pending`. The trim's threshold swap for late port registers
+  (9cc424e) replaces its BUFx4 leaves; its effect on routed wires is not
+  known until a top is laid out with it.
 - The slice's models leave out its own paths' derate and give one
   clock-to-output arc from the late clock; the top's SDCs cover both with a
   fixed uncertainty and derate at the slices' clock pins, taken from slice
   run 25. A slice layout with a larger clock tree needs them read again.
   Flat timing is the check of it.
-- The GDS rules (`8_final.gds`, `9_final.gds`) and the parasitics and
-  view rules follow their scripts' dates, not their content, so a fresh
-  checkout writes them again; a rewritten slice GDS is one that the slice's
-  sign-off has not judged, and the top's `levels` check fails until it is
-  run again (top run 37). Not changed yet, since the change itself writes
-  them again.
-- The top's mutation run on run 37 left six mutants alive (its record),
-  two of them not drawn before, with no new test. Four are run 36's: the
-  slice bench catches the age reset one (the top's bench cannot, since a
-  slice there always sees two reset edges); the other three were judged
-  equivalent or confined to behaviour the specification leaves free
-  (commit 66e72b0).
-- `make signoff` as one command was not run on these layouts: its steps were
-  run one by one (the top's sign-off with `--record`, `make flat-timing`,
-  `check-cells`, `sim-scan-rop_top`, `sim-workload`, `ir-shift`,
-  `check-floorplan`, `handoff`, `pin-order`, all passing but `check-cells`
-  at the slice; the slice's sign-off run again); the slice's scan run is
-  slice run 25's, and `sim-reset4` ran in the CI dry run.
+- The slice's hold stage stops its hold cell recovery at 7.0% of the cell
+  area from before the recovery (7.08% of the area after it); not changed,
+  since a change reruns the stage.
+- The top's mutation run on run 37 left six mutants alive. Each was read and
+  run by hand against the bench's twelve runs (`runs/rop_top_run38.rst`):
+  three are equivalent in functional mode, and three change only behaviour
+  that the specification leaves free (the configuration busy flag and an
+  `L2_CREDITS` write in the window before the readys rise, the slot taken
+  in the eviction window, the length of a flush sweep). No test was added.
+  The slice's one survivor is equivalent at its ports.
+- `make signoff` ran once as one command, at dacfc30: the slice built and
+  signed off, the top's build stopped (above), and the own checks that read
+  both levels were skipped. `make check-cells` on slice run 26 alone passes.
 - Top run 37's stages up to the trim ran at 10 threads and the rest at 12;
   `make top` at one thread count may give a slightly different layout.
 
@@ -148,11 +140,11 @@ with that file.
 Each stage is kept and rerun only when its inputs' content changes. From
 nothing, the slice took 2 hours 7 minutes to its final stage at 12 threads
 (slice run 23, 103 minutes of it in detailed routing; on the present flow
-slice run 24's detailed route took 10,229 s and slice run 25's hold stage
-3,266 s more), and the top 1 hour 58 minutes from the slice's views to GDS
-at 10 threads (top run 35). The slice's whole sign-off took 37 minutes at
-`-j 3` (slice run 25, 2,192 s to its last check) and the top's 82 minutes
-at `-j 10` (top run 36, 4,922 s).
+slice run 24's detailed route took 10,229 s and slice run 26's hold stage
+3,711 s more), and the top 1 hour 58 minutes from the slice's views to GDS
+at 10 threads (top run 35). The slice's whole sign-off took 16 minutes at
+`-j 8` (slice run 26, 960 s) and the top's 82 minutes at `-j 10` (top run
+36, 4,922 s).
 
 The stages can be run one by one (`make place-slice`, `make grt-slice`, `make
 eco-slice`, `make hold-slice`, `make final-slice`, `make place-top`, `make groute-top`, `make route-top`, `make
