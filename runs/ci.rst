@@ -103,3 +103,14 @@ of top run 37 and the slice's second sign-off), with nothing beside it: 17 of
 17 steps in 790 s (top_function 790 s wall time of its lane, slice_function
 450 s, scan_selftest 171 s); the commit after it changes only this file and
 the README's CI row.
+
+At 2234911 (the slice's hold cell recovery, the hold cell count of
+``check-cells``, the GDS without time stamps, the trim's threshold swap),
+on a clean clone with an empty HOME and ``CI_CORES=4``, beside the top's
+build on 12 threads and a slice sign-off at ``-j 8``: 17 of 17 steps in
+3,671 s (top_function 3,672 s wall time of its lane).
+
+At 88b9593 (the top ECO stage's marker repair; not run in CI), on a clean
+clone with an empty HOME and ``CI_CORES=3``, beside the top's ECO stage on
+12 threads: 17 of 17 steps in 3,516 s (top_function 3,516 s wall time of
+its lane, slice_function 978 s, scan_selftest 194 s).
