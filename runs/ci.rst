@@ -114,3 +114,7 @@ At 88b9593 (the top ECO stage's marker repair; not run in CI), on a clean
 clone with an empty HOME and ``CI_CORES=3``, beside the top's ECO stage on
 12 threads: 17 of 17 steps in 3,516 s (top_function 3,516 s wall time of
 its lane, slice_function 978 s, scan_selftest 194 s).
+
+At 1f82224 (documents only since 88b9593), on a clean clone with an empty
+HOME and nothing beside it: 17 of 17 steps in 727 s (top_function 727 s
+wall time of its lane).

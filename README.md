@@ -78,7 +78,7 @@ gate-level workload run.
 | Throughput | 1.9 fragments a cycle (95% of the two ports) | 1.940 a cycle in the bench's workload run on the RTL (sign-off's figure at both levels); the gate-level workload run on the final netlists (`make sim-workload`) also reads 1.940 a cycle and passes |
 | Scan | 16 chains a slice, 8 at the top, within 2% | `make sim-scan` passes on the final netlists of slice run 25 and top run 37: the slice's 16 chains of 634 to 635 flops, the top with all four slices 72 chains of 634 to 1,015 flops, shift, capture and shift |
 | Mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | pass at both levels (slice 96.7%, control 100%, slice run 26; top 90.0%, control 85.0%, top run 37, six survivors, each equivalent or confined to behaviour the specification leaves free, see `runs/rop_top_run38.rst`; lines 99.8% and 99.0%, branches 98.9% and 98.2%) |
-| CI | about 20 minutes | 17 of 17 steps on clean clones with an empty HOME at 2234911 and 88b9593, each beside the top's layout runs with 3 or 4 cores (about an hour); with nothing beside it, 790 s at c85d3db (`runs/ci.rst`) |
+| CI | about 20 minutes | 17 of 17 steps in 727 s on a clean clone with an empty HOME at 1f82224, with nothing beside it (`runs/ci.rst`) |
 
 ## Open
 
