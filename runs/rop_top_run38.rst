@@ -103,3 +103,18 @@ behaviour that the specification defines:
 The first mutant could be caught only if the specification defined the
 outcome of an ``L2_CREDITS`` write between reset release and the readys;
 that is a decision about the specification, not a test.
+
+Trim dry run of 9cc424e
+-----------------------
+
+The trim's new step for late port registers (a faster threshold for their
+clock buffers in place of BUFx4 leaves of their own) ran with ``TRIM_DRY=1``
+on top run 37's ECO database and 9_eco parasitics, in a scratch folder, on
+slice run 25's views. It swapped 16 clock buffers (13 to SLVT, about 21 ps
+earlier at SS; 3 to LVT, about 13 ps), refused others where setup into a
+register on the leaf fell under its 10 ps guard (``clkbuf_leaf_32``: +16.2
+to -4.6 ps with SLVT, +2.9 ps with LVT), and estimated the worst port
+register at 47.9 ps from the mean at SS (``l2w_strb[30]``), none outside 50
+ps, where it read 60.3 ps and 31 outside before the trim. Nothing was
+routed or extracted, so this is the trim's own estimate; top run 37's
+BUFx4 leaves had been estimated at 51.0 ps and read 66.8 ps at sign-off.
